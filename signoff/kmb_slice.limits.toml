@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------
+# kmb_slice.limits.toml  Slice limits of the specification
+# ----------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 72000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+# ----------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk_core"
+modes          = ["func"]
+period_ns      = 0.7407
+uncertainty_ns = [0.008, 0.0223]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 5.0
+uncertainty_ns = [0.008, 0.150]
