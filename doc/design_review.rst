@@ -1,0 +1,165 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst  Faults found in the specification and their fixes
+.. ----------------------------------------------------------------------
+
+==============================
+Kirkbean-KMB design review
+==============================
+
+1. Findings
+===========
+
+Before design work the specification was checked by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the level boundary and the corners, the clocking and the power grid, and the
+design's own hazards. Each fault below was shown by a failing case and is
+fixed in the Kirkbean-KMB specification. Checks that have not run yet are
+marked as pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The column search over 2,116 bits, nine addresses and up to 180 um of
+       wire to macro pins with 50 ps setup and a 40 to 60 ps early clock
+       need 650 to 750 ps at SS, against about 490 ps at B0.
+     - serious
+     - Split into S0 search, one column ahead, and S1 address with the
+       select alone.
+     - placed timing of S0 and S1 at 714.3 ps in the run records, pending,
+       not yet run
+   * - R2
+     - A stall at the edge after a read closed the window gate, so the macro
+       then read the next column (or X) and the sites of the read column
+       were lost.
+     - serious
+     - Three window entries, every read captured in the cycle after it, and
+       a read started only with an entry free.
+     - ``+test=credits``, ``+test=dense``
+   * - R3
+     - A 2-cycle core reset cleared the read pointer while the write pointer
+       stood at 6, so six stale beats were read again as a new packet, and
+       ``s_axis_tready`` stayed high into the reset.
+     - serious
+     - Four-phase reset handshake between the FIFO sides, FIFO contents
+       discarded, ``s_axis_tready`` cleared by either reset.
+     - ``+test=reset_core``, ``+test=reset_fe``
+   * - R4
+     - After a core reset in mid-tile the next beat was taken as a new
+       packet with reset bases, and after an ingress reset the slice could
+       not drop the fragment.
+     - serious
+     - In-packet flag cleared by ``rst_fe_n`` alone, configuration valid
+       flag, ``feed_abort`` answered before the buffer is freed, an
+       ``evt_error`` bit for every error.
+     - ``+test=reset_core``, ``+test=reset_fe``, ``+test=errors``
+   * - R5
+     - The macro's Liberty view charges 2.69 pJ every clock cycle, so a
+       free-running bank draws 3.8 mW, not 1.6 mW, and 144 banks 0.54 W.
+     - serious
+     - Macro clock gated by its enable in ``kmb_bank_ram``, IR judged with
+       each SRAM at no less than 1.6 mW.
+     - sign-off power and ir checks, pending, not yet run
+   * - R6
+     - With bumps alternating between the rails every 50 um, each rail had
+       half the bumps, and the top's drop scaled to 2.2 to 3.0% against a
+       2.0% share.
+     - serious
+     - Shares of 0.5% in the slice and 2.5% at the top, a bump every 50 um
+       for each rail, given as the M9 strap points under a 16-um pad.
+     - sign-off ir check at both levels, pending, not yet run
+   * - R7
+     - M6 and M8 both run east to west, so a slice M6 strap with no M8
+       strap above it had no via, and its drop was counted at neither level.
+     - serious
+     - Vertical M7 straps over the slices cross every slice M6 pin and join
+       M8 and M9.
+     - sign-off grid and ir checks at the top, pending, not yet run
+   * - R8
+     - Gaining 26 ps on a path closed at 740.7 ps takes about three cell
+       changes, and the compactor alone has about 170 such endpoints, too
+       many for the 4% touch limit. A 20% SLVT aim left B0 about 4 points.
+     - serious
+     - A0 synthesized, placed, clocked and repaired at 714.3 ps, signed off
+       at 740.7 ps, paths missing 714.3 ps counted at A0, A0 SLVT at most
+       31%.
+     - timing at 714.3 ps in every A0 run record and the ECO's
+       touched-instance count, pending, not yet run
+   * - R9
+     - The stage table had seven registers, not six, and the eighth site of
+       a full column reached the pins 13 edges after its column's read began.
+     - minor
+     - Latency counted from the edge at which the macros take a site's
+       window address, 5 cycles for one beat and 8 for four.
+     - latency assertions in ``kmb_query`` and ``kmb_compactor`` over all
+       bench runs, ``+test=dense``
+   * - R10
+     - The south budget left out the setup uncertainty: 237 ps at A0 and
+       228.6 ps at B0, not 259 and 250 ps, against 240 to 252 ps of RVT
+       path.
+     - minor
+     - LVT or SLVT for the pair register, output buffer and repeater, and
+       A0 constrained to B0's window at the south ports.
+     - port timing at both levels and flat in the run records, pending,
+       not yet run
+   * - R11
+     - A repeated column replaced the earlier word, and x = 48 wrapped to
+       address 0.
+     - minor
+     - The scatter checks order and range, drops the voxel and raises
+       ``tile_error``.
+     - ``+test=errors``, ``+test=edges``
+   * - R12
+     - The kit's SRAM model ORs a write into the old word and drives X with
+       the enable low, so a reused buffer showed ghost sites.
+     - minor
+     - Project model with replacing writes, named to sign-off, and read
+       data used only in the cycle after a read.
+     - ``+test=workload``, ``+test=busy`` on RTL; netlist runs pending, not
+       yet run
+
+2. Second reading
+=================
+
+A second reading of the specification found the three cases below. They are
+fixed in the Kirkbean-KMB specification, section 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - After an ingress reset alone, the next data packet was built with the
+       previous tile's row bases, since only a core reset or a malformed
+       configuration cleared the configuration valid flag.
+     - serious
+     - Every ingress reset handshake clears the flag, whichever domain was
+       reset.
+     - ``+test=reset_fe``
+   * - C2
+     - A core reset dropped ``s_axis_tready`` asynchronously while the
+       voxelizer ran on, so the two ends could disagree on the last beat of
+       a packet.
+     - serious
+     - ``s_axis_tready`` falls on a ``clk_fe`` edge through a two-stage
+       synchronizer of the core reset, and the write side keeps counting
+       accepted beats.
+     - ``+test=reset_core``
+   * - C3
+     - An aborted tile's ``tile_done`` could overtake the older tile's in
+       the same slice, or fall in the same cycle and merge with it.
+     - serious
+     - Exactly one ``tile_done`` per tile in tile order, an abort's answer
+       held behind the older tile's in a later cycle.
+     - ``+test=reset_fe``

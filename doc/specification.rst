@@ -1,0 +1,601 @@
+.. ----------------------------------------------------------------------
+.. specification.rst  Kirkbean-KMB specification
+.. ----------------------------------------------------------------------
+
+==============================
+Kirkbean-KMB specification
+==============================
+
+1. Design
+=========
+
+Kirkbean-KMB builds the kernel map for the eight sparse-convolution engines
+of a lidar detector. The voxelizer sends voxels tile by tile on a 256-bit
+AXI4-Stream at 1.0 GHz. Each tile of 48 x 48 columns is loaded into one of
+eight slices, and the slice emits, for every occupied site of the tile, the
+(kernel offset, input row, output row) triples of the active neighbours in
+the 3 x 3 x 3 window around it. Slice s feeds engine s through pair port s.
+
+The design has two levels. ``kmb_slice`` is a hardened partition, built once
+and placed eight times as ``u_slice_0`` to ``u_slice_7``. ``kmb_top`` holds
+the ingress, the configuration registers, the distributor, the event logic,
+the pair-port repeaters and the eight slice instances. The kit is ASAP7 with
+its SS, TT and FF corners. The clock targets hold at SS, 0.63 V, 100 C, and
+timing is signed off at the slow and fast corners.
+
+Data flows as follows. The ingress accepts beats in ``clk_fe`` and passes
+them through an asynchronous FIFO into ``clk_core``. Configuration packets
+load the grid extent, the next tile's origin and its feature-row bases. Each
+data packet is one tile, and the distributor sends it along a pipelined feed
+bus to the next slice that has a free tile buffer. In the slice the scatter
+merges the voxels of each column into one word and writes it into the filling
+buffer. When the tile is complete the buffers swap, and the query reads a
+3 x 3 window of columns for every occupied column, selects the 27 neighbour
+slots of each site and hands them to the compactor. The compactor packs the
+active neighbours into beats of eight triples and sends them on the pair
+port, spending one credit per beat. The pair signals pass the top through
+repeaters only.
+
+The ports, packet formats, events and the outcome of every conflict are given
+in the interface specification.
+
+2. Parameters
+=============
+
+``COLUMN_DEPTH`` is a parameter of ``kmb_slice`` with the default 8, and
+``kmb_top`` instantiates the slice without overriding it. The range is 4 to 8,
+but only depths 4 and 8 have a bank macro. The quantities that follow from the
+depth are listed below.
+
+=========================== ================== ==================
+Quantity                    COLUMN_DEPTH = 8   COLUMN_DEPTH = 4
+=========================== ================== ==================
+Slots per column            8                  4
+Bank word                   128 bits           64 bits
+Bank macro                  fakeram_256x128    fakeram_256x64
+Macro size                  16.72 x 84 um      16.72 x 42 um
+Cells, whole design         about 320,000      about 210,000
+=========================== ================== ==================
+
+The delivered design uses depth 8, and every size in this document is for
+depth 8. At depth 4 the slice outline would be derived again from the smaller
+macros. ``LINK_DEPTH`` and ``FEED_CREDITS`` are given in the interface
+specification, section 1.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks and modes
+--------------------
+
+The design has two asynchronous clocks and two modes. The clocks are listed
+below with their periods, uncertainties and the time that is left in a
+period.
+
+=================== ========= ============= ======= ========= ==========================
+Clock               Period    Setup uncert. Hold    Usable    Domain
+=================== ========= ============= ======= ========= ==========================
+clk_core, A0        740.7 ps  22.3 ps       8 ps    718.4 ps  all but the ingress write
+                                                              side
+clk_core, B0        714.3 ps  21.4 ps       8 ps    692.9 ps  as A0
+clk_fe              1000 ps   30 ps         8 ps    970 ps    ingress write side
+shift, both clocks  5000 ps   150 ps        8 ps    4850 ps
+=================== ========= ============= ======= ========= ==========================
+
+The setup uncertainty of ``clk_core`` is 3% of the period. At A0 that is
+22.2 ps, constrained as 22.3 ps. A0 is synthesized, placed, clocked and
+repaired against 714.3 ps with B0's uncertainty, and signed off at 740.7 ps
+(section 12).
+
+In mode ``func``, ``scan_en`` and ``test_mode`` are 0. In mode ``shift`` both
+clock pins run at 200 MHz, ``scan_en`` is 1 and ``test_mode`` is 1. The paths
+between the two clocks are the FIFO entries, the Gray pointers and the reset
+handshake bits. Each pointer and handshake bit enters its new domain through
+a two-stage ``kmb_sync``, and an entry is read only after its write pointer
+has crossed. Each crossing is bounded by a maximum delay of 714.3 ps without
+clock latency, with no hold check.
+
+3.2 Resets
+----------
+
+Each domain has its own active-low reset, ``rst_core_n`` and ``rst_fe_n``.
+A reset is asserted asynchronously at the pin and released through a
+two-stage ``kmb_reset_sync`` in its domain. The logic behind the synchronizer
+uses the reset synchronously, because the ASAP7 scan flops have no
+asynchronous clear. The top registers the core reset once more for each
+slice, so the slice port ``rst_core_n`` is synchronous to ``clk_core``.
+
+No port accepts a transfer while the logic behind it is in reset. The two
+sides of the ingress FIFO reset each other through a closed four-phase
+handshake. A side in reset stops and freezes its pointer, clears it only after
+the other side has acknowledged that it stopped, and neither the read enable
+nor ``s_axis_tready`` rises until both clears are acknowledged. This holds for
+a reset pulse of any width. Each handshake discards the FIFO contents and
+clears the configuration valid flag, whichever domain was reset. What each
+reset shows at the ports is given in the interface specification, section
+3.5. The two subsections below give what it does inside.
+
+3.3 Reset of clk_core alone
+---------------------------
+
+A core reset clears the FIFO read side, the configuration valid flag, the
+distributor, the event registers and all eight slices. In
+each slice it clears the occupancy bits, the write queues, the pipeline
+valid bits and the output queue, and it sets the credit counter to
+``LINK_DEPTH``. The bank contents are kept and are masked by the cleared
+occupancy bits.
+
+``s_axis_tready`` is a ``clk_fe`` register. The core reset reaches it through
+a two-stage synchronizer in ``clk_fe``, so it falls on a ``clk_fe`` edge and
+the voxelizer and the ingress agree on every transfer. The write side keeps
+counting the beats it accepts until then, for packet tracking only, and
+discards them. Its in-packet flag is not cleared by a core reset, so the rest
+of a packet that the reset cut is dropped up to ``s_axis_tlast`` and the next
+packet starts clean. Because the configuration valid flag is clear, data
+packets are dropped until a configuration packet arrives. The engines must be
+reset with ``rst_core_n``, as given in the Kirkbean-KMB integration notes,
+section 3.
+
+3.4 Reset of clk_fe alone
+-------------------------
+
+``rst_fe_n`` clears ``s_axis_tready`` asynchronously, through the asynchronous
+assertion of its synchronizer. It clears the in-packet flag at once and the
+write pointer after the handshake. The read side stops, acknowledges and
+clears its pointer, and the configuration valid flag is cleared. The
+voxelizer restarts at a packet boundary.
+
+The core domain otherwise keeps running. Tiles that were completely fed are
+queried and their pairs are sent, and the credit counters are untouched. A
+tile that the distributor was passing to a slice when the reset came is
+aborted. The distributor raises ``feed_abort`` to that slice, which clears
+the filling buffer's occupancy bits, drains its write queues, sends no pairs
+for the tile and answers with ``tile_done`` and ``tile_error`` bit 2. The
+distributor counts the buffer free only after that answer.
+
+3.5 Tile completion
+-------------------
+
+A slice gives exactly one ``tile_done`` per tile, in the order in which the
+tiles were fed, and never two in one cycle. An aborted tile is always the one
+being filled. When the other buffer still holds an older tile, the abort's
+``tile_done`` is held until the older tile's has been given, and it follows
+in a later cycle.
+
+4. Top
+======
+
+The top contains the units below. It has no SRAM.
+
+================= ===================================================================
+Module            Function
+================= ===================================================================
+kmb_ingress       AXI4-Stream slave in clk_fe, eight-entry asynchronous FIFO of
+                  258-bit beats in flops with Gray pointers, reset handshake
+kmb_config        two-beat configuration packets into the grid and tile registers,
+                  valid flag, malformed-packet events
+kmb_distributor   round-robin assignment of data packets to slices with a free
+                  buffer, header beat with the tile's fields, feed credits, abort
+kmb_events        registered evt_tile_done and evt_error
+kmb_sync          two-stage synchronizer
+kmb_reset_sync    reset synchronizer, asynchronous assertion, synchronous release
+kmb_clock_gate    clock gate around ICGx1_ASAP7_75t_R, test enable on scan_en
+================= ===================================================================
+
+The feed is a pipelined bus that runs along the north strip from the centre
+outward. It has a register stage about every 400 um and a feed register above
+each slice, so every wire between the distributor and a slice is registered
+at both ends. Every output of the top is driven by a register, or by a
+repeater from a slice register, and every input is registered in its own
+domain.
+
+5. Slice
+========
+
+5.1 Units
+---------
+
+A slice contains the units below.
+
+================= ===================================================================
+Module            Function
+================= ===================================================================
+kmb_scatter       feed input queue, merge of a column's voxels into one word, one
+                  write queue per bank, order and range checks
+kmb_tile_buffer   two buffers of nine banks, occupancy bits, fill and query swap
+kmb_bank_ram      SRAM macro wrapper with its clock gate
+kmb_query         occupied-column search, window read, rotation and select
+kmb_compactor     packing into beats of eight, row bases, output queue, credits
+================= ===================================================================
+
+5.2 Tile buffers
+----------------
+
+A bank word holds one column of ``COLUMN_DEPTH`` slots. Slot z holds a valid
+bit and a 15-bit feature-row offset. Local column (x, y) is stored in bank
+3(x mod 3) + (y mod 3) at address 16(x div 3) + (y div 3). The 2,304 columns
+of a tile fill nine banks of 256 words exactly, and a 3 x 3 window of columns
+hits each bank once. Sites lie in the inner 46 x 46 columns. The outer ring
+is halo, read as neighbours and never queried, and adjacent tiles overlap by
+two columns.
+
+Each slice has two buffers. One fills while the other is queried, and they
+take tiles alternately from buffer 0 after reset. The banks are never cleared.
+Instead, each buffer has one occupancy bit per column in flops, set when the
+column is written for the current tile and cleared when the buffer is released
+or its tile is aborted. A word whose bit is clear reads as empty.
+
+Each bank is an SRAM macro behind ``kmb_bank_ram``. The kit's simulation model
+ORs a write into the old word and drives X while the enable is low. The
+project therefore simulates the macros with its own models
+(``fakeram_256x128`` and ``fakeram_256x64``), in which a write replaces the
+word, and these models are the ones named to sign-off. Read data is used only
+in the cycle after the read. The wrapper gates the macro clock with the chip
+enable through ``kmb_clock_gate``, so an idle bank draws only leakage
+(section 8.3).
+
+5.3 Query and compaction pipeline
+---------------------------------
+
+The pipeline is listed below with the register at the end of each stage.
+
+========== ============================================================ ================================
+Stage      Work                                                         Register
+========== ============================================================ ================================
+S0 search  next occupied column after the current one, from the         column register
+           2,116 occupancy bits of the inner columns
+S1 address nine bank addresses, selected against the scatter's address  macro inputs
+Q1 read    macro read, buffer select, occupancy mask, rotation by       window register, three entries
+           (x mod 3, y mod 3)
+Q2 select  slots z-1, z and z+1 of the nine columns, active mask        neighbour register, 27 x 16 bits
+Q3 count   running count of active neighbours, choice of the next eight lane map
+Q4 pack    eight lanes of kernel offset and row offset                  packed beat
+Q5 rows    input row from the input base, output row from the output    output queue, its head being
+           base                                                         the pair register
+========== ============================================================ ================================
+
+S0 runs one column ahead of S1, so the search has a cycle of its own and the
+macro inputs come from registers through the address select alone. Every read
+is captured into a free window entry in the cycle after it, whether or not
+the pipeline is stalled. S1 starts a read only when an entry is free,
+counting reads in flight. With three entries the next columns are read while
+the sites of the current one are selected.
+
+A site with more than eight active neighbours holds Q3 and Q4 for one more
+cycle per further eight. The output queue raises a registered almost-full
+flag early enough to cover every beat in flight. The stages hold under one
+stall signal, which drives their clock gates. When the queue is empty a beat
+enters the head register directly. Each beat spends one credit.
+
+5.4 Latency and throughput
+--------------------------
+
+Latency counts as in the interface specification, section 5. The edges of a
+site with a single beat are listed below.
+
+========= ================================================
+Edge      Event
+========= ================================================
+0         macros take the window address (end of S1)
+1         window entry written (end of Q1)
+2         neighbour register written (end of Q2)
+3         lane map written (end of Q3)
+4         packed beat written (end of Q4)
+5         beat in the pair register, at the pins
+========= ================================================
+
+A site of one beat thus takes 5 cycles. A site of 27 neighbours takes four
+beats, which leave at edges 5 to 8, so the longest latency is 8 cycles
+against a limit of 8. A credit sampled at the pin is added at the next edge
+and can release a beat at the edge after that, 2 cycles against a limit of 3.
+
+A slice retires one site per cycle while every site has at most eight active
+neighbours and credits return at once. The testbench measures this as sites
+retired over the cycles from each tile's first pair beat to its last, summed
+over the tiles of the workload run. The goal is at least 0.98 sites per
+cycle.
+
+6. Timing budgets
+=================
+
+6.1 Slice stages
+----------------
+
+The budgets of the three hardest stages are derived below. Budgets are set
+at B0 wherever B0 is the tighter case, and the clock-to-output and setup of a
+register are taken together as about 100 ps.
+
+=========== ================================================================ ==========
+Stage       Derivation                                                       Left
+=========== ================================================================ ==========
+S0 at B0    714.3 - 21.4 uncertainty - 100 register,                         about 590
+            for a find-first over 2,116 bits and its encode
+S1 at B0    714.3 - 21.4 uncertainty - 55 macro setup (derated)              about 490
+            - 50 early macro clock - 100 clock-to-output, for the select,
+            the fan-out and up to 180 um of wire
+Q1 at A0    740.7 - 240 SRAM clock-to-output (218 x 1.10) - 130 select,      about 240
+            mask and rotation - 80 wire - 50 setup and uncertainty
+Q1 at B0    714.3 - 240 - 130 - 80 - 49                                      about 215
+=========== ================================================================ ==========
+
+All figures are in ps. The SRAM delay rests on the macro's typical-only view
+with a 10% derate, so the Q1 figures are estimates. The macros' early clock,
+40 to 60 ps ahead of the registers (section 9), adds to Q1 and is not counted
+above. The compaction (Q3 and Q4) is the deepest logic and has no
+sub-budget. It must close at 714.3 ps in every A0 run.
+
+6.2 Ports
+---------
+
+Port budgets count from the mean clock arrival at the port registers. The
+share outside the design is set by the specification's limits. The time left
+inside is listed below.
+
+==================== ========================= =====================================
+Ports                Outside share             Inside, after uncertainty
+==================== ========================= =====================================
+s_axis_*, in and out 40% of clk_fe             600 - 30 = 570 ps
+evt_* out            45% of clk_core           A0: 407.4 - 22.2 = 385.2 ps,
+                                               B0: 392.9 - 21.4 = 371.5 ps
+pair* out            65% of clk_core           A0: 259.2 - 22.2 = 237.0 ps,
+                                               B0: 250.0 - 21.4 = 228.6 ps
+pair*_credit in      65% of clk_core           as pair* out
+==================== ========================= =====================================
+
+The south window is the tight one. It holds the pair register's
+clock-to-output, the slice's output buffer, about 8 um of wire and one
+repeater, all in LVT or SLVT. The credit window holds the repeater, the wire
+and the input buffer into the credit register at the slice's south edge. A0's
+constraints leave only B0's window at the south ports, so the ECO touches none
+of these paths. The south port delay at A0 is therefore 740.7 - 250.0 =
+490.7 ps (66.2% of the period), which leaves 250.0 - 22.3 = 227.7 ps inside.
+
+7. Floorplan
+============
+
+7.1 Slice
+---------
+
+The slice outline is 208.4 x 259.2 um. It follows from the macro area and the
+estimated cell area at the target utilization, as shown below, and is set
+again from the first placed cell area.
+
+================================== =========================================
+Item                               Value
+================================== =========================================
+Macros                             18 x 16.72 x 84 = 25,281 um2
+Standard cells (estimate)          about 6,100 um2
+Area at 58% utilization            (25,281 + 6,100) / 0.58 = 54,100 um2
+Outline                            208.4 x 259.2 = 54,017 um2
+Utilization of the outline         58.1%
+================================== =========================================
+
+The macros stand in two tiers of nine, long edges vertical. Buffer 0 fills
+the north tier and buffer 1 the south tier, so bank b of both buffers lies in
+one column, bank 0 at the west. A macro has all its signal pins on one long
+edge (M4), so the macros stand in facing pairs around common pin channels of
+about 11 um, and the ninth column has a channel of its own. The outline is
+filled as follows.
+
+=================== ======================================== ===========
+Item                Derivation                               Size
+=================== ======================================== ===========
+Macro columns       9 x 16.72                                150.5 um
+Pin channels        5 x 11                                   55.0 um
+Slice edges         remainder                                2.9 um
+Slice width                                                  208.4 um
+Macro tiers         2 x 84                                   168.0 um
+Bands               north, central and south                 91.2 um
+Slice height                                                 259.2 um
+=================== ======================================== ===========
+
+The central band between the tiers holds the buffer select, the rotation,
+the window register and the select stage, so the nine words of a read travel
+at most one tier height. The scatter lies in the north band, under the feed
+pins. The compactor, the output queue and the pair registers lie in the south
+band, over the pair pins. The split of the 91.2 um between the bands follows
+the first placement.
+
+7.2 Top
+-------
+
+The die outline is 1755.5 x 295.9 um, long edges north and south. The slices
+stand in one row in orientation R0, slice 0 at the west, with 10-um channels
+against a limit of 12 um. The outline is derived below.
+
+=========================== ============================================ ============
+Item                        Derivation                                   Size
+=========================== ============================================ ============
+Slice row                   8 x 208.4 + 7 x 10                           1737.2 um
+West margin                 scan pins and scan routing                   12.0 um
+East margin                 remainder, no pins                           6.3 um
+Width                                                                    1755.5 um
+South strip                 one repeater per pair pin                    6.5 um
+Slice                                                                    259.2 um
+North strip                 ingress, configuration, feed, events         30.0 um
+Spare at the north edge                                                  0.2 um
+Height                                                                   295.9 um
+Area                        1755.5 x 295.9                               0.519 mm2
+Aspect                      1755.5 / 295.9                               5.93
+Slice share of the area     8 x 54,017 / 519,452                         83%
+=========================== ============================================ ============
+
+Slice s has its lower-left corner at x = 12 + 218.4 s um, y = 6.5 um. The
+die centre (x = 877.75 um) lies in the channel between slices 3 and 4, under
+the ingress and configuration logic at the centre of the north strip.
+
+7.3 Pins and layers
+-------------------
+
+The pins on each edge of the die are counted below against the edge length.
+The test pins number 2N + 2 with N = 68 chains.
+
+======= ================================================= ======= ========== ===============
+Edge    Pins                                              Count   Length     Mean pitch
+======= ================================================= ======= ========== ===============
+North   ingress 260, events 16, clocks and resets 4       280     1755.5 um  6.3 um
+South   eight pair ports of 305                           2,440   1755.5 um  0.68 um per slice
+West    scan_in 68, scan_out 68, scan_en, test_mode       138     295.9 um   2.14 um
+East    none                                              0
+======= ================================================= ======= ========== ===============
+
+The ingress, clock and reset pins sit at the centre of the north edge, and
+``evt_tile_done[s]`` above slice s. The 305 pins of pair port s lie under
+slice s, each directly below the slice's own pin, so 305 pins share 208.4 um
+at a pitch of 0.68 um (14 tracks of M5). The die's north and south pins are on
+M5 and its west pins on M4.
+
+The slice has 286 pins on its north edge (feed 261, clock and reset 2,
+events 5, test 18 at the west end) at a mean pitch of 0.73 um, and its 305
+pair pins on its south edge, all on M5. The routing layers are listed below.
+
+======= ===================================== ================================
+Level   Signals                               Supplies
+======= ===================================== ================================
+Slice   M1 to M6                              M1, M2, M5, M6, exported on M6
+Top     M1 to M7, M7 also over the slices     M1 and M2 rails, M7 to M9 straps
+======= ===================================== ================================
+
+8. Power
+========
+
+8.1 Grid
+--------
+
+The slice grid has M1 and M2 rails and M5 and M6 straps. The macros connect
+on their M4 supply pins through M5. The slice exports its supplies on its M6
+straps. M6 and M8 both run east to west, so M8 alone would miss slice
+straps that lie between its own. The top therefore crosses every slice M6
+pin with vertical M7 straps over the slices and joins these to M8 and M9
+straps over the whole die. The strips of the top have their own rails and
+straps.
+
+8.2 Bumps
+---------
+
+The design is fed from a flip-chip bump array. Each rail has a bump every
+50 um in both directions, and the VSS array is the VDD array shifted by 25 um
+in x and in y. Every bump whose 16-um pad lies wholly on the die is used,
+about 35 columns by 5 or 6 rows per rail. The M9 straps of each rail run
+under its bump columns, so each pad covers at least one strap of its rail.
+Sign-off takes each bump as the points of the M9 straps under its pad.
+
+8.3 SRAM power and IR drop
+--------------------------
+
+The static IR-drop limit of 3% per rail is divided between the levels, because
+their drops add: 0.5% in the slice and 2.5% at the top. The SRAM power is
+derived below from the macro's typical-only Liberty view, so its figures are
+estimates.
+
+=============================== ===================================== ==========
+Item                            Derivation                            Power
+=============================== ===================================== ==========
+Access energy, leakage          typical view                          2.69 pJ, 0.13 mW
+Free-running bank, A0           2.69 pJ x 1.35 GHz + 0.13 mW          3.8 mW
+Free-running bank, B0           2.69 pJ x 1.40 GHz + 0.13 mW          3.9 mW
+144 free-running banks, A0      144 x 3.76 mW                         0.54 W
+Gated bank, workload            0.40 accesses per A0 cycle            about 1.6 mW
+IR floor per slice              18 x 1.6 mW                           28.8 mW
+IR floor, all macros            144 x 1.6 mW                          230 mW
+=============================== ===================================== ==========
+
+The Liberty view charges its access energy on every clock cycle, so an
+ungated bank would draw 3.8 mW. Gating the macro clock with the chip enable
+brings it to about 1.6 mW at the workload's rate of (1.6 - 0.13) / 2.69 =
+0.55 accesses per ns. IR drop is judged with each SRAM at no less than
+1.6 mW. The Liberty view gives each macro's power at the workload's activity,
+and the sign-off configuration adds the difference where a macro's average is
+lower.
+
+9. Clock trees
+==============
+
+The top builds one ``clk_core`` tree from the pin at the north centre along
+the north strip to each slice's clock pin and to its own registers. It
+balances its own registers against the slices' internal insertion delay.
+
+Inside the slice, the clock reaches the macros' clock pins 40 to 60 ps ahead
+of the registers, by design. This offset pays for the macros' 50-ps input
+hold with far fewer delay cells, and the read path (Q1) gains the same time.
+Every path into the macros loses it, and S1 is sized for that. ``clk_fe`` has
+its own small tree at the centre of the north strip. In mode ``shift`` both
+trees run at 200 MHz.
+
+10. Scan and clock gating
+=========================
+
+Every register is a scan flop, except the first stages of the synchronizers.
+The chains follow the rules below.
+
+========================== ==================================================
+Rule                       Value
+========================== ==================================================
+Flops per chain            at most 2,000
+Clocks per chain           one, clk_core or clk_fe
+Slice chains               8, at most 16,000 flops
+Top chains                 2 in clk_core and 2 in clk_fe, at most 4,000 each
+All chains                 8 x 8 + 4 = 68
+Stitching                  by location
+========================== ==================================================
+
+The slice has its scan ports in the RTL, with the outputs tied low until scan
+insertion. The top connects the slice chains and its own to the west pins in
+the order given in the interface specification, section 2. Clock gates are
+``ICGx1_ASAP7_75t_R`` cells behind ``kmb_clock_gate``, with the test enable
+tied to ``scan_en`` so that every gated clock runs during shift.
+
+11. Size and threshold voltage
+==============================
+
+The cell estimates and limits are listed below.
+
+=============== ================= ================= ==================
+Level           Estimate          Limit             At depth 4
+=============== ================= ================= ==================
+kmb_slice       about 36,000      72,000            about 22,000
+kmb_top         about 32,000      64,000            about 32,000
+Design          about 320,000     none              about 210,000
+=============== ================= ================= ==================
+
+The design total is 8 x 36,000 + 32,000 = 320,000 cells. At most 35% of the
+cells of every level may be SLVT. An ECO may touch at most 4% of a level's
+instances, and a touched instance can add at most one SLVT cell, so A0 is
+held to at most 31% to leave B0 within 35%.
+
+12. The B0 revision
+===================
+
+B0 raises ``clk_core`` to 1.40 GHz as a timing ECO on the routed A0 databases
+of both levels. A0 tapes out at 1.35 GHz, and both databases ship. The rules
+of the ECO are listed below.
+
+=============================== ================================================
+Rule                            Value
+=============================== ================================================
+Frozen                          RTL, outline, pins, macro and slice placement,
+                                power grid, clock tree
+Allowed                         resizing, Vt swaps, added buffers, cell moves
+Touched instances               at most 4% of each level, over all rounds
+Round                           a script on the routed A0 database
+Checks of each round            equivalence to the frozen RTL, sign-off at
+                                714.3 ps with its own configuration
+Hand-over                       each level's touched-instance count and
+                                SLVT share
+=============================== ================================================
+
+A path repaired to zero slack at 740.7 ps needs about three cell changes to
+gain 26 ps. The limit is about 1,440 instances of the slice, and the
+compactor alone has about 170 such endpoints, which would take a third of it.
+A0 is therefore synthesized, placed, clocked and repaired against 714.3 ps with
+B0's uncertainty, and signed off at 740.7 ps from that database. The ECO then
+covers only what routing and extraction leave. Every A0 run also reports the
+paths that miss 714.3 ps, so the size of the ECO is known before it begins.
+
+13. Results
+===========
+
+This document holds targets, estimates and the derivations behind them.
+Measured figures, such as cell counts, area, slack, IR drop, power and
+throughput, are recorded in the run records and in the README, and the
+budgets above are compared with them there.
