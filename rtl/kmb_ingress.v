@@ -7,6 +7,7 @@ module kmb_ingress (
   input              fe_reset_n,
   input              clk_core,
   input              core_reset_n,
+  input              core_reset_fe_n,
   input              scan_en,
 
   input      [255:0] s_axis_tdata,
@@ -169,12 +170,12 @@ module kmb_ingress (
   assign committed       = {1'b0, used} + {4'd0, input_valid} + {4'd0, s_axis_tready};
 
   // Cleared at once by the ingress reset. The core reset reaches it only
-  // through the synchronized read-side state, so it falls on a clk_fe edge.
+  // through its clk_fe synchronizer, so it falls on a clk_fe edge.
   always @(posedge clk_fe or negedge fe_reset_n)
     if (!fe_reset_n)
       s_axis_tready <= 1'b0;
     else
-      s_axis_tready <= !write_stopped && (committed < 5'd8);
+      s_axis_tready <= core_reset_fe_n && !write_stopped && (committed < 5'd8);
 
   // ----------------------------------------------------------------------
   // Read side (clk_core)

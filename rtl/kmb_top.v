@@ -72,6 +72,7 @@ module kmb_top (
 );
 
   wire           core_reset_n;
+  wire           core_reset_fe_n;
   wire           fe_reset_n;
   reg      [7:0] slice_reset_n;
   reg            logic_reset_n;
@@ -119,6 +120,14 @@ module kmb_top (
     .reset_out_n (fe_reset_n)
   );
 
+  // Core reset seen in clk_fe, so that s_axis_tready falls on a clk_fe
+  // edge and the voxelizer and the ingress agree on every transfer
+  kmb_sync u_sync_core_reset (
+    .clk (clk_fe),
+    .d   (core_reset_n),
+    .q   (core_reset_fe_n)
+  );
+
   // One more stage above each slice, and one for the top's own core
   // logic, so that both are released at the same edge
   always @(posedge clk_core) begin
@@ -135,6 +144,7 @@ module kmb_top (
     .fe_reset_n    (fe_reset_n),
     .clk_core      (clk_core),
     .core_reset_n  (logic_reset_n),
+    .core_reset_fe_n (core_reset_fe_n),
     .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
