@@ -14,7 +14,7 @@ and returns, for every site of every tile, the (kernel offset, input row,
 output row) triples of its active neighbours on eight credit-controlled pair
 ports in the ``clk_core`` domain. This document gives everything that is
 visible at the ports of ``kmb_top`` and of ``kmb_slice``, with enough detail
-to write a checker from it. Sizes are given for ``COLUMN_DEPTH`` = 8 unless a
+to write a checker from it. Sizes are given for ``COLUMN_DEPTH`` = 4 unless a
 formula is shown.
 
 The parameters below are fixed for the delivered design.
@@ -22,7 +22,7 @@ The parameters below are fixed for the delivered design.
 ============== ======= ===============================================
 Parameter      Value   Meaning
 ============== ======= ===============================================
-COLUMN_DEPTH   8       slots (z positions) per column, 4 to 8
+COLUMN_DEPTH   4       slots (z positions) per column, 4 or 8
 TILE_SIZE      48      columns per tile edge, halo included
 LINK_DEPTH     16      pair credits per slice after reset
 FEED_CREDITS   8       feed credits per slice after reset

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module kmb_slice #(
-    parameter COLUMN_DEPTH = 8
+    parameter COLUMN_DEPTH = 4
 ) (
     input  wire         clk_core,
     input  wire         rst_core_n,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module kmb_tile_buffer #(
-    parameter COLUMN_DEPTH = 8
+    parameter COLUMN_DEPTH = 4
 ) (
     input  wire                         clk,
     input  wire                         reset,
