@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------
+# kmb_top.toml  Sign-off configuration of the top level
+# ----------------------------------------------------------------------
+
+include = "signoff/kmb_top.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/kmb_top/synth.v"
+def   = "build/kmb_top/final.def"
+gds   = "build/kmb_top/final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kmb_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kmb_top_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Hardened slice and its banks
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "kmb_slice"
+lef   = "build/kmb_slice/views/kmb_slice.lef"
+gds   = "build/kmb_slice/final.gds"
+lib   = { slow = "build/kmb_slice/views/kmb_slice_SS.lib", typical = "build/kmb_slice/views/kmb_slice_TT.lib", fast = "build/kmb_slice/views/kmb_slice_FF.lib" }
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_fe_n"]
+modes  = ["func"]
+reason = "resets are asserted asynchronously at the pins and released through two-stage synchronizers"
