@@ -1,0 +1,15 @@
+# ----------------------------------------------------------------------
+# tools.mk  Tool names and command lines for the Makefile
+# ----------------------------------------------------------------------
+
+# Synthesis: $(SYNTH) LEVEL OUTDIR RTL_FILES...
+SYNTH = gatesyn tools/synth.tcl
+
+# Layout: $(PNR) SCRIPT.tcl, one stage a session
+PNR   = laypnr -exit
+
+# Simulation: $(SIM) -f FILES.f --top TB --seed N
+SIM   = poppy sim
+
+# Equivalence: $(EQUIV) JOB.yaml, run in the job's own folder
+EQUIV = eqcheck --config
