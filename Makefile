@@ -1,0 +1,142 @@
+# ----------------------------------------------------------------------
+# Makefile  Build of the Kirkbean-KMB slice and top
+# ----------------------------------------------------------------------
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+SLICE_BUILD ?= build/kmb_slice
+SLICE_RTL   ?= $(addprefix rtl/,kmb_slice.v kmb_scatter.v kmb_tile_buffer.v \
+                 kmb_bank_ram.v kmb_query.v kmb_compactor.v kmb_clock_gate.v)
+SLICE_SDC   := constraints/kmb_slice_func.sdc constraints/kmb_slice_shift.sdc
+STAMPS      := $(SLICE_BUILD)/stamps
+LOGS        := $(SLICE_BUILD)/logs
+
+# A0 is synthesized, placed and repaired at B0's period and uncertainty.
+FLOW_PERIOD_PS      := 714.3
+FLOW_UNCERTAINTY_PS := 21.4
+FLOW_ENV := CORE_PERIOD_PS=$(FLOW_PERIOD_PS) CORE_UNCERTAINTY_PS=$(FLOW_UNCERTAINTY_PS)
+SLICE_ENV = $(FLOW_ENV) BUILD_DIR=$(SLICE_BUILD) SDC_FILE=constraints/kmb_slice_func.sdc
+
+VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+.PHONY: all synth-slice floorplan-slice place-slice clock-slice route-slice views-slice clean-slice FORCE
+all: views-slice
+
+# ----------------------------------------------------------------------
+# Input sums
+# ----------------------------------------------------------------------
+
+# A stage runs again only when the content of its inputs or its settings
+# changes. Each stamp holds their sums and is rewritten only on a change.
+# $(call stamp,NAME,FILES,SETTINGS)
+define stamp
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# ----------------------------------------------------------------------
+# Slice synthesis
+# ----------------------------------------------------------------------
+
+$(eval $(call stamp,synth,$(SLICE_RTL) tools/synth.tcl $(SLICE_SDC),$(FLOW_ENV)))
+
+synth-slice: $(SLICE_BUILD)/synth.v
+
+$(SLICE_BUILD)/synth.v: $(STAMPS)/synth.sum
+	@mkdir -p $(LOGS)
+	$(FLOW_ENV) $(SYNTH) kmb_slice $(SLICE_BUILD) $(SLICE_RTL) > $(LOGS)/synth.log 2>&1
+
+# ----------------------------------------------------------------------
+# Slice floorplan, pins, grid and scan swap
+# ----------------------------------------------------------------------
+
+FLOORPLAN_SCRIPTS := flow/common/platform.tcl flow/common/scan.tcl \
+    flow/kmb_slice/floorplan.tcl flow/kmb_slice/pins.tcl flow/kmb_slice/power.tcl
+$(eval $(call stamp,floorplan,$(SLICE_BUILD)/synth.v $(FLOORPLAN_SCRIPTS) $(SLICE_SDC),$(FLOW_ENV)))
+
+floorplan-slice: $(SLICE_BUILD)/floorplan.odb
+
+$(SLICE_BUILD)/floorplan.odb: $(STAMPS)/floorplan.sum
+	@mkdir -p $(LOGS)
+	$(SLICE_ENV) NETLIST=$(SLICE_BUILD)/synth.v $(PNR) flow/kmb_slice/floorplan.tcl > $(LOGS)/floorplan.log 2>&1
+
+# ----------------------------------------------------------------------
+# Slice placement, scan stitch and repair
+# ----------------------------------------------------------------------
+
+PLACE_SCRIPTS := flow/common/platform.tcl flow/common/open.tcl flow/common/scan.tcl \
+    flow/kmb_slice/place.tcl
+$(eval $(call stamp,place,$(SLICE_BUILD)/floorplan.odb $(PLACE_SCRIPTS) $(SLICE_SDC),$(FLOW_ENV)))
+
+place-slice: $(SLICE_BUILD)/place.odb $(SLICE_BUILD)/reports/place.timing.txt $(SLICE_BUILD)/place.png
+
+$(SLICE_BUILD)/place.odb: $(STAMPS)/place.sum
+	@mkdir -p $(LOGS)
+	$(SLICE_ENV) $(PNR) flow/kmb_slice/place.tcl > $(LOGS)/place.log 2>&1
+
+# ----------------------------------------------------------------------
+# Slice clock tree and routing
+# ----------------------------------------------------------------------
+
+$(eval $(call stamp,clock,$(SLICE_BUILD)/place.odb flow/common/open.tcl flow/kmb_slice/clock.tcl $(SLICE_SDC),$(FLOW_ENV)))
+
+clock-slice: $(SLICE_BUILD)/clock.odb $(SLICE_BUILD)/reports/clock.timing.txt
+
+$(SLICE_BUILD)/clock.odb: $(STAMPS)/clock.sum
+	@mkdir -p $(LOGS)
+	$(SLICE_ENV) $(PNR) flow/kmb_slice/clock.tcl > $(LOGS)/clock.log 2>&1
+
+$(eval $(call stamp,route,$(SLICE_BUILD)/clock.odb flow/common/open.tcl flow/kmb_slice/route.tcl $(SLICE_SDC),$(FLOW_ENV)))
+
+route-slice: $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/reports/route.timing.txt $(SLICE_BUILD)/route.png
+
+$(SLICE_BUILD)/route.odb: $(STAMPS)/route.sum
+	@mkdir -p $(LOGS) $(SLICE_BUILD)/reports
+	$(SLICE_ENV) $(PNR) flow/kmb_slice/route.tcl > $(LOGS)/route.log 2>&1
+
+# ----------------------------------------------------------------------
+# Slice views for the top
+# ----------------------------------------------------------------------
+
+VIEW_CORNERS := SS TT FF
+SLICE_LEF    := $(SLICE_BUILD)/views/kmb_slice.lef
+SLICE_LIB    := $(SLICE_BUILD)/views/kmb_slice_SS.lib
+export SLICE_LEF SLICE_LIB
+
+views-slice: $(foreach corner,$(VIEW_CORNERS),$(SLICE_BUILD)/views/kmb_slice_$(corner).lib) $(SLICE_BUILD)/final.def
+
+# Each corner's view is written in a session of its own, at the sign-off
+# period and without the port drivers.
+$(SLICE_BUILD)/views/kmb_slice_%.lib: $(SLICE_BUILD)/route.odb flow/kmb_slice/views.tcl
+	@mkdir -p $(LOGS)
+	BUILD_DIR=$(SLICE_BUILD) SDC_FILE=constraints/kmb_slice_func.sdc KMB_NO_DRIVERS=1 LIB_CORNER=$* \
+	    $(PNR) flow/kmb_slice/views.tcl > $(LOGS)/views_$*.log 2>&1
+
+$(SLICE_LEF): $(SLICE_BUILD)/views/kmb_slice_SS.lib
+
+$(SLICE_BUILD)/final.def: $(SLICE_BUILD)/route.odb
+	cp $(SLICE_BUILD)/route.def $@
+
+# ----------------------------------------------------------------------
+# Reports and pictures
+# ----------------------------------------------------------------------
+
+$(SLICE_BUILD)/reports/%.timing.txt: $(SLICE_BUILD)/%.odb flow/common/report.tcl flow/common/open.tcl
+	@mkdir -p $(@D)
+	$(SLICE_ENV) STEP=$* $(PNR) flow/common/report.tcl > $@ 2>&1
+
+$(SLICE_BUILD)/%.png: $(SLICE_BUILD)/%.odb flow/common/picture.tcl
+	DEF_FILE=$(SLICE_BUILD)/$*.def IMAGE_FILE=$(abspath $@) $(VIEWER) flow/common/picture.tcl > $(LOGS)/$*.picture.log 2>&1
+
+clean-slice:
+	rm -rf $(SLICE_BUILD)
+
+# ----------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------
+
+include flow/kmb_top/rules.mk

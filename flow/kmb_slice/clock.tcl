@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------
+# clock.tcl  Slice clock tree with the bank clocks ahead
+# ----------------------------------------------------------------------
+
+set previous_step place
+source flow/common/open.tcl
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The bank clocks lead the registers by about 50 ps. This pays for the
+# banks' 50 ps of input hold with few delay cells, and the read path
+# gains the same time. The tree builds the latency given on the bank
+# clock pins as skew and then removes it. With -max_skew 0 it adds no
+# other skew, and timing repair leaves the tree alone.
+set bank_lead 50.0
+set bank_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram_*"] -filter "name == clk"]
+set_clock_latency -$bank_lead $bank_clock_pins
+
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx16f_ASAP7_75t_L -max_skew 0 -latency_as_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean of the early and late rising arrivals
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / 2 / [llength $pins]}
+}
+set register_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+puts [format "clock: registers %.1f ps, banks %.1f ps" [mean_arrival $register_clock_pins] [mean_arrival $bank_clock_pins]]
+
+# ----------------------------------------------------------------------
+# Repair behind the tree
+# ----------------------------------------------------------------------
+
+# Port budgets now count from the mean arrival, so the constraints are
+# read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup
+
+# Hold inside the slice reads a few ps worse in flat timing at the top.
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+write_db  $build_dir/clock.odb
+write_def $build_dir/clock.def

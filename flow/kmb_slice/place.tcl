@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------------
+# place.tcl  Slice placement, scan stitching and timing repair
+# ----------------------------------------------------------------------
+
+set previous_step floorplan
+source flow/common/open.tcl
+source flow/common/scan.tcl
+
+# ----------------------------------------------------------------------
+# First placement
+# ----------------------------------------------------------------------
+
+global_placement -density 0.62 -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+stitch_scan_chains 8 2000 scan_in scan_out $build_dir/scan_chains.txt
+
+# ----------------------------------------------------------------------
+# Timing-driven placement and repair
+# ----------------------------------------------------------------------
+
+global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1 -incremental
+estimate_parasitics -placement
+
+# scan_en is held by case analysis but reaches every flop, so it is
+# buffered with the other nets.
+repair_design -case_ports
+repair_timing -setup
+detailed_placement
+
+# Legalizing moves cells by up to 20 um out of crowded pin channels, so
+# the paths are timed and repaired once more on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup -few_cells
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------
+
+write_db  $build_dir/place.odb
+write_def $build_dir/place.def

@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------
+# views.tcl  Abstract and timing view of the routed slice
+# ----------------------------------------------------------------------
+
+# Run once for each corner (LIB_CORNER), each in a session of its own:
+# with several corners loaded every view gets the slow clock-to-output.
+# The constraints are read without drivers (KMB_NO_DRIVERS), which would
+# otherwise be counted into every arc.
+
+set previous_step route
+set ::clock_tree_built 1
+source flow/common/open.tcl
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+set view_dir $build_dir/views
+file mkdir $view_dir
+write_timing_model -library_name kmb_slice_$lib_corner $view_dir/kmb_slice_$lib_corner.lib
+if {$lib_corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/kmb_slice.lef
+    write_verilog $view_dir/kmb_slice.v
+}

@@ -1,0 +1,165 @@
+# ----------------------------------------------------------------------
+# place.tcl  Repeaters, placement, scan stitching and timing repair
+# ----------------------------------------------------------------------
+
+source flow/kmb_top/setup.tcl
+read_db $build_dir/floorplan.odb
+read_modes
+set_wire_models
+set_dont_use $dont_use_cells
+source flow/kmb_top/scan.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+proc dbu {value} { ord::microns_to_dbu $value }
+
+# A buffer between a port and its net, facing the port
+proc buffer_port {bterm master name} {
+    set block [ord::get_db_block]
+    set net  [$bterm getNet]
+    set side [odb::dbNet_create $block ${name}_port]
+    set inst [odb::dbInst_create $block $master $name]
+    $bterm disconnect
+    $bterm connect $side
+    foreach iterm [$inst getITerms] {
+        switch [[$iterm getMTerm] getName] {
+            A { $iterm connect [expr {[$bterm getIoType] eq "INPUT" ? $side : $net}] }
+            Y { $iterm connect [expr {[$bterm getIoType] eq "INPUT" ? $net : $side}] }
+        }
+    }
+    return $inst
+}
+
+proc port_centre {bterm} {
+    set box [$bterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# ----------------------------------------------------------------------
+# Pair repeaters, south strip
+# ----------------------------------------------------------------------
+
+# The links to the engines carry exactly one repeater per pin, so each
+# is placed by hand under its pin, fixed, and kept from repair. The
+# rows nearest the middle of the strip are tried first.
+set repeater_master [$db findMaster BUFx4_ASAP7_75t_L]
+set repeater_sites  [expr {[$repeater_master getWidth] / [dbu 0.054]}]
+set site_width      [dbu 0.054]
+
+set strip_top [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}] }
+}
+
+set strip_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $strip_top} { lappend strip_rows [list [$box yMin] [$row getOrient]] }
+}
+set strip_rows [lsort -unique -integer -index 0 $strip_rows]
+set middle     [lindex $strip_rows [expr {[llength $strip_rows] / 2}] 0]
+set row_order  {}
+foreach row $strip_rows { lappend row_order [list {*}$row [expr {abs([lindex $row 0] - $middle)}]] }
+set row_order  [lsort -integer -index 2 $row_order]
+
+array set taken {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCoreAutoPlaceable] || ![$inst isFixed]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] > $strip_top} continue
+    for {set site [expr {[$box xMin] / $site_width}]} {$site * $site_width < [$box xMax]} {incr site} {
+        set taken([$box yMin],$site) 1
+    }
+}
+
+set repeaters {}
+foreach bterm [$block getBTerms] {
+    if {![string match "pair*" [$bterm getName]]} continue
+    set box   [$bterm getBBox]
+    set first [expr {(([$box xMin] + [$box xMax]) / 2 - $repeater_sites * $site_width / 2) / $site_width}]
+    set spot  ""
+    foreach row $row_order {
+        lassign $row y orient
+        set free 1
+        for {set site $first} {$site < $first + $repeater_sites} {incr site} {
+            if {[info exists taken($y,$site)]} { set free 0; break }
+        }
+        if {$free} { set spot $row; break }
+    }
+    if {$spot eq ""} { error "no room in the south strip under [$bterm getName]" }
+    lassign $spot y orient
+    for {set site $first} {$site < $first + $repeater_sites} {incr site} { set taken($y,$site) 1 }
+
+    set inst [buffer_port $bterm $repeater_master "repeater_[string map {[ _ ] {}} [$bterm getName]]"]
+    $inst setOrient $orient
+    $inst setLocation [expr {$first * $site_width}] $y
+    $inst setPlacementStatus FIRM
+    lappend repeaters $inst
+}
+puts "pair repeaters: [llength $repeaters]"
+
+foreach inst $repeaters {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} { [$iterm getNet] setDoNotTouch 1 }
+    }
+}
+
+# ----------------------------------------------------------------------
+# Global placement and scan chains
+# ----------------------------------------------------------------------
+
+global_connect
+global_placement -timing_driven -density 0.6
+
+stitch_scan_chains
+
+# ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+# Every other switching port gets a buffer next to its pin; the clock
+# pins are left to the clock tree.
+set port_master [$db findMaster BUFx4_ASAP7_75t_R]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {$name in {clk_core clk_fe} || [string match "pair*" $name]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+    set inst [buffer_port $bterm $port_master "port_[string map {[ _ ] {}} $name]"]
+    lassign [port_centre $bterm] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr port_buffers
+}
+puts "port buffers: $port_buffers"
+global_connect
+
+global_placement -timing_driven -incremental -density 0.6
+
+# ----------------------------------------------------------------------
+# Repair at B0
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Repair may not take out the port buffers, which sign-off needs at
+# every switching port.
+estimate_parasitics -placement
+repair_timing -setup -skip_buffer_removal
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/place_repair_paths.txt
+report_design_area > $build_dir/reports/place_area.txt
+write_db  $build_dir/place.odb
+write_def $build_dir/place.def

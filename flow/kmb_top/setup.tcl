@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------
+# setup.tcl  Libraries, views and settings shared by the top's stages
+# ----------------------------------------------------------------------
+
+set platform  $::env(FLOW_HOME)/platforms/asap7
+set lib_dir   $platform/lib/NLDM
+set build_dir $::env(TOP_BUILD)
+set slice_lef $::env(SLICE_LEF)
+set slice_lib $::env(SLICE_LIB)
+set func_sdc  constraints/kmb_top_func.sdc
+set shift_sdc constraints/kmb_top_shift.sdc
+file mkdir $build_dir/reports
+
+set_thread_count 4
+
+# ----------------------------------------------------------------------
+# Liberty, slow corner
+# ----------------------------------------------------------------------
+
+foreach vt {LVT RVT SLVT} {
+    foreach family {INVBUF SIMPLE AO OA} {
+        read_liberty [glob $lib_dir/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib.gz]
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $slice_lib
+
+# ----------------------------------------------------------------------
+# LEF, only when the stage starts from the netlist
+# ----------------------------------------------------------------------
+
+proc read_views {} {
+    global platform slice_lef
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $slice_lef
+}
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+# Both modes are timed at once, so that repair also buffers the scan
+# routes for shift and pads the chains for hold.
+proc read_modes {} {
+    global func_sdc shift_sdc
+    read_sdc -mode func  $func_sdc
+    read_sdc -mode shift $shift_sdc
+    set libraries [lmap library [get_libs *] { get_name $library }]
+    define_scene func_slow  -mode func  -liberty $libraries
+    define_scene shift_slow -mode shift -liberty $libraries
+}
+
+# ----------------------------------------------------------------------
+# Wires and cells
+# ----------------------------------------------------------------------
+
+proc set_wire_models {} {
+    global platform
+    source $platform/setRC.tcl
+    set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+set dont_use_cells {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
