@@ -140,3 +140,4 @@ clean-slice:
 # ----------------------------------------------------------------------
 
 include flow/kmb_top/rules.mk
+include tools/equiv.mk
