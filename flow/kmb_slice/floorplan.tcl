@@ -18,11 +18,16 @@ set_flow_dont_use
 # ----------------------------------------------------------------------
 
 # The first placement at COLUMN_DEPTH 4 held 21,000 um2 of cells and
-# fakeram_256x64 banks, which needs 36,200 um2 of core at 58%. The slice
-# keeps the width that the top's row of eight slices sets, and its height
-# is a whole number of 2.16 um steps, on which rows and M4 tracks meet.
-set die_width  208.4
-set die_height 178.2
+# fakeram_256x64 banks, which needs 36,200 um2 of core at 58%. The top
+# sets eight slices in one row after a 12-um west margin, with channels
+# of 10.4 um and a 5-um east margin, and adds strips of 6.5 um south and
+# 30 um north, so its die is about 8 w + 90 um by h + 37 um. A width of
+# 175.824 um (407 steps of 0.432 um, on which sites and M5 tracks meet)
+# and a height of 209.52 um (97 steps of 2.16 um, on which rows and M4
+# tracks meet) give a core of 173.66 x 207.36 um (36,011 um2, 58.3%)
+# and a top die of 1496.4 x 246.2 um (6.1:1).
+set die_width  175.824
+set die_height 209.52
 set core_edge  1.08
 
 initialize_floorplan -site asap7sc7p5t \
@@ -61,43 +66,49 @@ if {[llength $banks] != 18} {
 set macro_width  [ord::dbu_to_microns [[[lindex $banks 0 2] getMaster] getWidth]]
 set macro_height [ord::dbu_to_microns [[[lindex $banks 0 2] getMaster] getHeight]]
 
-# Bank b of both buffers shares column b. Columns pair up around pin
-# channels (the west macro of a pair is mirrored so that its pins face
-# east), and bank 8 faces west into a channel of its own at the east
-# end. Buffer 0 fills the north tier and buffer 1, flipped so that its
-# read pins also face the central band, the south tier.
-set channel      10.8
-set pair_width   [expr {2 * $macro_width + $channel}]
-set macros_width [expr {4 * $pair_width + $channel + $macro_width}]
-set west_x       [expr {round(($die_width - $macros_width) / 2 / 0.054) * 0.054}]
-set south_strip  28.08
-set central_band 37.92
-set south_tier_y $south_strip
-set north_tier_y [expr {$south_tier_y + $macro_height + $central_band}]
+# Bank b of both buffers forms pair b, two macros side by side whose pin
+# edges face a shared pin channel, where the bank's buffer select sits.
+# Buffer 0 stands west of the channel, mirrored so that its pins face
+# east, and buffer 1 east of it in R0. The pairs form a 3 x 3 grid in
+# the order of the bank interleave: pair b stands in row b / 3 (x mod 3,
+# row 0 north) and column b % 3 (y mod 3, column 0 west), so that the
+# rotation at the middle of the grid is about as far from every pair.
+set channel    10.8
+set pair_width [expr {2 * $macro_width + $channel}]
+
+# The west column stands flush with the core, and the two streets
+# between the columns (18.4 um) hold the rotation, window and select.
+# The column pitch is a whole number of M5 strap pitches (29 x 2.16 um),
+# so that the straps meet the supply rails of every bank alike.
+set west_x       1.944
+set column_pitch 62.64
+
+# The south band (25.92 um) holds the compactor, output queue and pair
+# registers, the streets between the rows (16.32 um, for a row pitch of
+# 27 x 2.16 um) the rest of the query, and the north band (24.96 um)
+# the scatter.
+set south_band 25.92
+set row_pitch  58.32
 
 foreach entry $banks {
     lassign $entry buffer bank inst
-    set pair [expr {$bank / 2}]
-    if {$bank == 8} {
-        set x [expr {$west_x + 4 * $pair_width + $channel}]
-        set faces_west 1
-    } elseif {$bank % 2 == 0} {
-        set x [expr {$west_x + $pair * $pair_width}]
-        set faces_west 0
-    } else {
-        set x [expr {$west_x + $pair * $pair_width + $macro_width + $channel}]
-        set faces_west 1
-    }
+    set row    [expr {$bank / 3}]
+    set column [expr {$bank % 3}]
+    set x      [expr {$west_x + $column * $column_pitch}]
+    set y      [expr {$south_band + (2 - $row) * $row_pitch}]
     if {$buffer == 0} {
-        set y $north_tier_y
-        set orient [expr {$faces_west ? "R0" : "MY"}]
+        set orient MY
     } else {
-        set y $south_tier_y
-        set orient [expr {$faces_west ? "MX" : "R180"}]
+        set x      [expr {$x + $macro_width + $channel}]
+        set orient R0
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
 }
+puts [format "banks: streets %.2f x %.2f um, east margin %.2f um, north band %.2f um" \
+    [expr {$column_pitch - $pair_width}] [expr {$row_pitch - $macro_height}] \
+    [expr {$die_width - $west_x - 2 * $column_pitch - $pair_width}] \
+    [expr {$die_height - $south_band - 2 * $row_pitch - $macro_height}]]
 
 # ----------------------------------------------------------------------
 # Rows and taps

@@ -2,8 +2,9 @@
 # pins.tcl  Slice pin placement on the north and south edges
 # ----------------------------------------------------------------------
 
-# Pins stand on M5 tracks (0.012 + 0.048 n) at a pitch of 13 tracks.
-set pin_pitch  0.624
+# Pins stand on M5 tracks (0.012 + 0.048 n) at a pitch of 11 tracks,
+# so that the 305 pair pins fit along the south edge.
+set pin_pitch  0.528
 set pin_size   {0.024 0.288}
 
 proc on_m5_track {x} {
@@ -35,7 +36,7 @@ set south_y [expr {[lindex $pin_size 1] / 2}]
 # shared with the top's pin script: lane 0 to 7 from west to east, each
 # lane as pair_valid[i], pair_kernel[5i+4:5i], pair_in_row[16i+15:16i]
 # and pair_out_row[16i+15:16i], lowest bit first, then pair_credit.
-# Pin j lies at x = 9.372 + 0.624 j um from the slice's west edge.
+# Pin j lies at x = 7.644 + 0.528 j um from the slice's west edge.
 set south_pins {}
 for {set lane 0} {$lane < 8} {incr lane} {
     lappend south_pins "pair_valid\[$lane\]"

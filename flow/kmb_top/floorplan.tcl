@@ -12,35 +12,8 @@ set block [ord::get_db_block]
 proc microns {value} { ord::dbu_to_microns $value }
 
 # ----------------------------------------------------------------------
-# Die and rows
+# Slices
 # ----------------------------------------------------------------------
-
-# The core stops two rows short of the north and south edges, so that
-# the M5 straps end clear of the M5 pins on those edges.
-set die_width  1755.5
-set die_height 295.9
-set row_height 0.27
-set edge_rows  2
-set core_bottom [expr {$edge_rows * $row_height}]
-set core_top    [expr {$die_height - $edge_rows * $row_height}]
-
-initialize_floorplan -site asap7sc7p5t \
-    -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list 0 $core_bottom $die_width $core_top]
-source $platform/openRoad/make_tracks.tcl
-set_wire_models
-
-# ----------------------------------------------------------------------
-# Slice row
-# ----------------------------------------------------------------------
-
-# Slice origins sit on a 0.432-um grid, a common multiple of the site
-# width and the M5 pitch, so that every slice pin lies on a top track.
-set column_grid  0.432
-set west_margin  12.0
-set channel      10.0
-set max_channel  12.0
-set south_strip  [expr {24 * $row_height}]
 
 set slices {}
 foreach inst [$block getInsts] {
@@ -56,23 +29,64 @@ if {[llength $slices] != 8} { error "found [llength $slices] slices, not 8" }
 set slice_master [[lindex $slices 0 1] getMaster]
 set slice_width  [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
-set slice_x0     [expr {ceil($west_margin / $column_grid) * $column_grid}]
-set slice_pitch  [expr {ceil(($slice_width + $channel) / $column_grid) * $column_grid}]
+
+# ----------------------------------------------------------------------
+# Die and rows
+# ----------------------------------------------------------------------
+
+# The die is set by the slice abstract. Across: a 12-um west margin for
+# scan, eight slices with channels of 10 um or a little more, and a 5-um
+# east margin. Up: a south strip of 24 rows (6.48 um) for the repeaters,
+# the slices, and a north strip of at least 30 um, rounded up to whole
+# rows. Slice origins and the die edges sit on a 0.432-um grid, a common
+# multiple of the site width and the M5 pitch, so that every slice pin
+# lies on a top track.
+set column_grid  0.432
+set row_height   0.27
+set west_margin  12.0
+set channel      10.0
+set max_channel  12.0
+set east_margin  5.0
+set min_north    30.0
+set south_strip  [expr {24 * $row_height}]
+
+proc grid_ceil {value step} {
+    expr {ceil($value / $step - 1e-6) * $step}
+}
+
+set slice_x0     [grid_ceil $west_margin $column_grid]
+set slice_pitch  [grid_ceil [expr {$slice_width + $channel}] $column_grid]
 set channel_used [expr {$slice_pitch - $slice_width}]
-set north_strip  [expr {$die_height - $south_strip - $slice_height}]
 set east_end     [expr {$slice_x0 + 7 * $slice_pitch + $slice_width}]
+set die_width    [grid_ceil [expr {$east_end + $east_margin}] $column_grid]
+set die_height   [grid_ceil [expr {$south_strip + $slice_height + $min_north}] $row_height]
+set north_strip  [expr {$die_height - $south_strip - $slice_height}]
 
 if {$channel_used > $max_channel} { error "channel of $channel_used um is over $max_channel um" }
-if {$east_end > $die_width}       { error "slice row ends at $east_end um, past the die" }
-if {$north_strip < 30.0}          { error "north strip of $north_strip um is under 30 um" }
+
+# The core stops two rows short of the north and south edges, so that
+# the M5 straps end clear of the M5 pins on those edges.
+set edge_rows   2
+set core_bottom [expr {$edge_rows * $row_height}]
+set core_top    [expr {$die_height - $edge_rows * $row_height}]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list 0 $core_bottom $die_width $core_top]
+source $platform/openRoad/make_tracks.tcl
+set_wire_models
+
+# ----------------------------------------------------------------------
+# Slice row
+# ----------------------------------------------------------------------
 
 foreach entry $slices {
     lassign $entry index inst
     set x [expr {$slice_x0 + $index * $slice_pitch}]
     place_inst -name [$inst getName] -location [list $x $south_strip] -orientation R0 -status FIXED
 }
-puts [format "slices: x0 %.3f pitch %.3f channel %.3f north strip %.2f" \
-    $slice_x0 $slice_pitch $channel_used $north_strip]
+puts [format "die: %.3f x %.3f um (%.2f:1), slices x0 %.3f pitch %.3f channel %.3f, north strip %.2f" \
+    $die_width $die_height [expr {$die_width / $die_height}] $slice_x0 $slice_pitch $channel_used $north_strip]
 
 # Rows are cut back 5 um on each side of a slice. The channels then
 # hold no rows and stay free for routing and the grid, while the west

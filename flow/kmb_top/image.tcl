@@ -22,5 +22,8 @@ foreach net {VDD VSS} {
 save_image -resolution 0.5 $::env(IMAGE_PREFIX)_cells.png
 
 # North centre, where the ingress sits
-set centre [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]] / 2}]
-save_image -resolution 0.05 -area [list [expr {$centre - 120}] 230 [expr {$centre + 120}] 296] $::env(IMAGE_PREFIX)_centre.png
+set die    [[ord::get_db_block] getDieArea]
+set centre [expr {[ord::dbu_to_microns [$die xMax]] / 2}]
+set top    [ord::dbu_to_microns [$die yMax]]
+save_image -resolution 0.05 -area [list [expr {$centre - 120}] [expr {$top - 66}] [expr {$centre + 120}] $top] \
+    $::env(IMAGE_PREFIX)_centre.png

@@ -37,7 +37,7 @@ foreach entry $slices {
 puts "pair pins placed: $pair_pins"
 
 # ----------------------------------------------------------------------
-# Events, north, above their slices
+# Tile-done events, north, above their slices
 # ----------------------------------------------------------------------
 
 foreach entry $slices {
@@ -46,21 +46,22 @@ foreach entry $slices {
     set centre [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     place_pin -pin_name "evt_tile_done\[$index\]" -layer M5 \
         -location [list [expr {$centre - 20 * $m5_pitch}] $die_height] -force_to_die_boundary
-    place_pin -pin_name "evt_error\[$index\]" -layer M5 \
-        -location [list [expr {$centre + 20 * $m5_pitch}] $die_height] -force_to_die_boundary
 }
 
 # ----------------------------------------------------------------------
-# Ingress, clocks and resets, north centre
+# Ingress, clocks, resets and error events, north centre
 # ----------------------------------------------------------------------
 
 # The clock and reset pins sit in the middle of the ingress group, at
-# the root of both clock trees.
+# the root of both clock trees. The error events are gathered from all
+# slices and the configuration at the centre, so their pins close the
+# group.
 set centre_pins {}
 for {set bit 0} {$bit < 128} {incr bit} { lappend centre_pins "s_axis_tdata\[$bit\]" }
 lappend centre_pins s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready
 lappend centre_pins rst_fe_n clk_fe clk_core rst_core_n
 for {set bit 128} {$bit < 256} {incr bit} { lappend centre_pins "s_axis_tdata\[$bit\]" }
+for {set bit 0} {$bit < 8} {incr bit} { lappend centre_pins "evt_error\[$bit\]" }
 
 set centre_pitch [expr {4 * $m5_pitch}]
 set x [expr {$die_width / 2 - ([llength $centre_pins] / 2) * $centre_pitch}]
@@ -79,7 +80,10 @@ set scan_pins {scan_en test_mode}
 for {set chain 0} {$chain < 68} {incr chain} {
     lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set scan_pitch [expr {40 * $m4_pitch}]
+# They spread over the west edge from 10 um below its top to 10 um above
+# its bottom, on whole M4 tracks.
+set scan_tracks [expr {int(($die_height - 20.0) / ([llength $scan_pins] - 1) / $m4_pitch)}]
+set scan_pitch  [expr {$scan_tracks * $m4_pitch}]
 set y [expr {$die_height - 10.0}]
 foreach port $scan_pins {
     place_pin -pin_name $port -layer M4 -location [list 0 $y] -force_to_die_boundary

@@ -140,6 +140,44 @@ global_connect
 global_placement -timing_driven -incremental -density 0.6
 
 # ----------------------------------------------------------------------
+# Slice reset registers
+# ----------------------------------------------------------------------
+
+# Moves the register that drives a net, with the buffers and inverters
+# in between, to one spot, from which the legalizer spreads them.
+proc move_driver_chain {net x y} {
+    set moved 0
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        set register [regexp {^(DFF|SDF)} $master]
+        if {!$register && ![regexp {^(BUF|INV|HB)} $master]} break
+        $driver setLocation $x $y
+        incr moved
+        if {$register} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return $moved
+}
+
+# The slice constraints leave a fifth of the period from the top's reset
+# register to the slice's reset pin, but the placer sets each register
+# halfway to the reset synchronizer at the centre. Each is moved just
+# north of its pin.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm rst_core_n]
+    set box [$pin getBBox]
+    incr moved [move_driver_chain [$pin getNet] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + [dbu 1.0]}]]
+}
+puts "slice reset cells moved: $moved"
+
+# ----------------------------------------------------------------------
 # Repair at B0
 # ----------------------------------------------------------------------
 

@@ -33,7 +33,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators       >> $o
 # Utilization of the strips
 # ----------------------------------------------------------------------
 
-# The slices fill 84% of the core, so the share of the rows that the
+# The slices fill 80% of the core, so the share of the rows that the
 # top's own cells take is reported beside the tool's figure.
 set block     [ord::get_db_block]
 set row_area  0
