@@ -5,6 +5,7 @@
 module kmb_events (
   input             clk_core,
   input             core_reset_n,
+  input       [7:0] slice_reset_n,
 
   input             config_malformed,
   input             config_truncated,
@@ -40,21 +41,33 @@ module kmb_events (
 
   // Every slice takes the three stages of the outer slices, so events of
   // one cycle at the slices leave in one cycle, with their error bits.
-  always @(posedge clk_core)
-    if (!core_reset_n) begin
-      flags_middle  <= 32'd0;
-      flags_centre  <= 32'd0;
-      done_middle   <= 8'd0;
-      done_delay    <= 8'd0;
-      evt_tile_done <= 8'd0;
-      evt_error     <= 8'd0;
-    end else begin
-      flags_middle  <= flags;
-      flags_centre  <= flags_middle;
-      done_middle   <= tile_done_near;
-      done_delay    <= done_middle;
-      evt_tile_done <= done_delay;
-      evt_error     <= {slice_errors, cut, no_config, config_truncated, config_malformed};
+  // Each slice's stages take that slice's own reset register, which
+  // stands at the slice, so the reset does not cross the die to reach
+  // the tile-done registers above the outer slices.
+  genvar slice;
+  generate
+    for (slice = 0; slice < 8; slice = slice + 1) begin : slice_events
+      always @(posedge clk_core)
+        if (!slice_reset_n[slice]) begin
+          flags_middle[4*slice +: 4]  <= 4'd0;
+          flags_centre[4*slice +: 4]  <= 4'd0;
+          done_middle[slice]          <= 1'b0;
+          done_delay[slice]           <= 1'b0;
+          evt_tile_done[slice]        <= 1'b0;
+        end else begin
+          flags_middle[4*slice +: 4]  <= flags[4*slice +: 4];
+          flags_centre[4*slice +: 4]  <= flags_middle[4*slice +: 4];
+          done_middle[slice]          <= tile_done_near[slice];
+          done_delay[slice]           <= done_middle[slice];
+          evt_tile_done[slice]        <= done_delay[slice];
+        end
     end
+  endgenerate
+
+  always @(posedge clk_core)
+    if (!core_reset_n)
+      evt_error <= 8'd0;
+    else
+      evt_error <= {slice_errors, cut, no_config, config_truncated, config_malformed};
 
 endmodule

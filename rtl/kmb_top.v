@@ -202,6 +202,7 @@ module kmb_top (
   kmb_events u_events (
     .clk_core         (clk_core),
     .core_reset_n     (logic_reset_n),
+    .slice_reset_n    (slice_reset_n),
     .config_malformed (config_malformed),
     .config_truncated (config_truncated),
     .no_config        (no_config),
