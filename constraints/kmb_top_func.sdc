@@ -133,12 +133,13 @@ set_false_path -setup -to   [get_ports {scan_out[*]}]
 # Resets
 # ----------------------------------------------------------------------
 
-# rst_core_n and rst_fe_n are asynchronous inputs. They reach only the
-# asynchronous pins of the reset synchronizers, which release them in
-# their own domain, so only the wire from the pin is bounded, to half a
-# clk_core period, and it has no hold check.
+# rst_core_n and rst_fe_n are asynchronous inputs. Their assertion passes
+# the clear arcs of the reset synchronizers and reaches the per-slice reset
+# registers across the die, so the bound is one clk_core period, which
+# puts every slice into reset within one cycle of the others. The pins
+# have no hold check, since their release is synchronized.
 set reset_ports [get_ports {rst_core_n rst_fe_n}]
-set reset_delay [expr {0.5 * $core_period}]
+set reset_delay $core_period
 
 set_max_delay -ignore_clock_latency -from $reset_ports $reset_delay
 set_false_path -hold -from $reset_ports
