@@ -44,6 +44,7 @@ set_timing_derate -late  1.05 -net_delay
 
 # Functional mode holds the scan enable and the test mode low.
 set_case_analysis 0 [get_ports scan_en]
+# Functional mode uses the synchronized resets
 set_case_analysis 0 [get_ports test_mode]
 
 # ----------------------------------------------------------------------
@@ -127,6 +128,7 @@ set_output_delay {*}$fe_outside   -min 0.0              $scan_fe_out
 # defined, and the slices' chains run up to 1.7 mm to the west pins.
 # Their setup is checked in shift mode alone. Hold stays checked here.
 set_false_path -setup -from [get_ports {scan_in[*]}]
+# Scan outputs carry no functional data here
 set_false_path -setup -to   [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------
@@ -141,7 +143,9 @@ set_false_path -setup -to   [get_ports {scan_out[*]}]
 set reset_ports [get_ports {rst_core_n rst_fe_n}]
 set reset_delay $core_period
 
+# Reset assertion bound from the pins
 set_max_delay -ignore_clock_latency -from $reset_ports $reset_delay
+# Reset release is synchronized, so no hold
 set_false_path -hold -from $reset_ports
 
 # ----------------------------------------------------------------------
@@ -156,7 +160,11 @@ set_false_path -hold -from $reset_ports
 # other, and has no hold check, since the clocks have no phase relation.
 set crossing_delay [expr {min($core_period, $fe_period)}]
 
+# Write side to read side, one period
 set_max_delay -ignore_clock_latency -from [get_clocks clk_fe]   -to [get_clocks clk_core] $crossing_delay
+# Read side to write side, one period
 set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe]   $crossing_delay
+# No phase relation, so no hold check
 set_false_path -hold -from [get_clocks clk_fe]   -to [get_clocks clk_core]
+# No phase relation, so no hold check
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe]

@@ -35,6 +35,7 @@ set_timing_derate -late  1.05 -net_delay
 # Shift mode holds the scan enable and the test mode high, so every
 # scan register takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# Test mode bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------
@@ -104,7 +105,9 @@ set_output_delay {*}$core_outside -min 0.0                           $south_outp
 set reset_ports [get_ports {rst_core_n rst_fe_n}]
 set reset_delay [expr {0.5 * $shift_period}]
 
+# Reset assertion bound from the pins
 set_max_delay -ignore_clock_latency -from $reset_ports $reset_delay
+# Reset release is synchronized, so no hold
 set_false_path -hold -from $reset_ports
 
 # ----------------------------------------------------------------------
@@ -117,7 +120,11 @@ set_false_path -hold -from $reset_ports
 # two pins have no phase relation.
 set crossing_delay 714.3
 
+# Write side to read side, one period
 set_max_delay -ignore_clock_latency -from [get_clocks clk_fe]   -to [get_clocks clk_core] $crossing_delay
+# Read side to write side, one period
 set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe]   $crossing_delay
+# No phase relation, so no hold check
 set_false_path -hold -from [get_clocks clk_fe]   -to [get_clocks clk_core]
+# No phase relation, so no hold check
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe]

@@ -24,6 +24,26 @@ name = "shift"
 sdc  = ["constraints/kmb_top_shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Port drivers, loads and shift-mode budgets
+# ----------------------------------------------------------------------
+
+# In shift mode the tester's budgets are a share of the 5-ns period, the
+# scan ports' the smallest at 30%.
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 30]
+output_pct = [0, 30]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4
+
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# ----------------------------------------------------------------------
 # Hardened slice and its banks
 # ----------------------------------------------------------------------
 
