@@ -114,14 +114,14 @@ marked as pending.
      - minor
      - The scatter checks order and range, drops the voxel and raises
        ``tile_error``.
-     - ``+test=errors``, ``+test=edges``
+     - ``+test=config``, ``+test=voxels``, ``+test=edges``
    * - R12
      - The kit's SRAM model ORs a write into the old word and drives X with
        the enable low, so a reused buffer showed ghost sites.
      - minor
      - Project model with replacing writes, named to sign-off, and read
        data used only in the cycle after a read.
-     - ``+test=workload``, ``+test=busy`` on RTL; netlist runs pending, not
+     - ``+test=workload``, ``+test=backpressure`` on RTL; netlist runs pending, not
        yet run
 
 2. Second reading
@@ -162,4 +162,46 @@ fixed in the Kirkbean-KMB specification, section 3.
      - serious
      - Exactly one ``tile_done`` per tile in tile order, an abort's answer
        held behind the older tile's in a later cycle.
-     - ``+test=reset_fe``
+     - ``+test=abort``, ``+test=reset_fe``
+
+3. Column depth and slice floorplan
+===================================
+
+The first synthesis set ``COLUMN_DEPTH`` to 4 (run 001), which changed the
+banks and the slice floorplan. The change was checked in the same way, by
+working the outline, the pins and the placed timing through the new sizes.
+The cases found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Two tiers of nine 42-um banks across 208.4 um at 58% give a slice
+       178.2 um high, and eight such slices a die of about 1,755 x 216 um,
+       8.1:1 against the required 6:1.
+     - serious
+     - The banks stand as nine facing pairs, bank b of both buffers around
+       one pin channel, in a 3 x 3 grid, and the slice is 175.8 x 209.5 um.
+       The die is 6.08:1.
+     - runs 003 and 005, ``scripts/check_floorplan.py``
+   * - D2
+     - The 305 pair pins at 13 M5 tracks need 190 um of the south edge, more
+       than the narrower slice has.
+     - serious
+     - Pair and feed pins at 11 tracks (0.528 um), each top pin directly
+       under its slice pin.
+     - run 005, ``scripts/check_floorplan.py``
+   * - D3
+     - The tile-done registers above the outer slices took their reset from
+       one register at the centre, and missed 714.3 ps by 11 ps at the top's
+       placement.
+     - minor
+     - Each slice's event stages take that slice's reset register, which
+       stands at the slice's reset pin.
+     - run 006

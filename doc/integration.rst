@@ -133,21 +133,21 @@ asynchronous and carry no budget.
 6. Pins, supplies and bumps
 ===========================
 
-The die is 1755.5 x 295.9 um, long edges north and south. The pins lie on
+The die is 1496.448 x 246.24 um, long edges north and south. The pins lie on
 the edges listed below.
 
 ======= ============================================================ ======= =====
 Edge    Pins                                                         Count   Layer
 ======= ============================================================ ======= =====
-North   ingress, clocks and resets at the centre, evt_tile_done[s]   280     M5
-        above slice s, evt_error
+North   ingress, clocks, resets and evt_error at the centre,         280     M5
+        evt_tile_done[s] above slice s
 South   pair port s under slice s, 305 pins each                     2,440   M5
 West    scan_en, test_mode, scan_in, scan_out                        138     M4
 East    none                                                         0
 ======= ============================================================ ======= =====
 
-Slice s spans x = 12 + 218.4 s to 220.4 + 218.4 s um, and its pair port lies
-within that span. The builder routes signals on M1 to M7 and uses M8 and M9
+Slice s spans x = 12.096 + 186.192 s to 187.92 + 186.192 s um, and its pair
+port lies within that span at a pitch of 0.528 um. The builder routes signals on M1 to M7 and uses M8 and M9
 for power only. Its abstract blocks every layer over the outline, so no chip
 signal crosses it.
 

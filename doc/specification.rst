@@ -42,10 +42,10 @@ in the interface specification.
 2. Parameters
 =============
 
-``COLUMN_DEPTH`` is a parameter of ``kmb_slice`` with the default 8, and
-``kmb_top`` instantiates the slice without overriding it. The range is 4 to 8,
-but only depths 4 and 8 have a bank macro. The quantities that follow from the
-depth are listed below.
+``COLUMN_DEPTH`` is a parameter of ``kmb_slice``, and ``kmb_top``
+instantiates the slice without overriding it. Only depths 4 and 8 have a bank
+macro. The quantities that follow from the depth are listed below, with the
+cell counts of the first synthesis of the full RTL (run 001).
 
 =========================== ================== ==================
 Quantity                    COLUMN_DEPTH = 8   COLUMN_DEPTH = 4
@@ -54,13 +54,14 @@ Slots per column            8                  4
 Bank word                   128 bits           64 bits
 Bank macro                  fakeram_256x128    fakeram_256x64
 Macro size                  16.72 x 84 um      16.72 x 42 um
-Cells, whole design         about 320,000      about 210,000
+Slice cells, synthesized    52,170             43,742
+Cells, whole design         428,603            361,179
 =========================== ================== ==================
 
-The delivered design uses depth 8, and every size in this document is for
-depth 8. At depth 4 the slice outline would be derived again from the smaller
-macros. ``LINK_DEPTH`` and ``FEED_CREDITS`` are given in the interface
-specification, section 1.
+The planned size is about 36,000 cells a slice and 320,000 in all. Depth 4
+comes nearer on both counts, so the delivered design uses depth 4, and every
+size in this document is for depth 4. ``LINK_DEPTH`` and ``FEED_CREDITS`` are
+given in the interface specification, section 1.
 
 3. Clocks, resets and modes
 ===========================
@@ -222,8 +223,8 @@ two columns.
 Each slice has two buffers. One fills while the other is queried, and they
 take tiles alternately from buffer 0 after reset. The banks are never cleared.
 Instead, each buffer has one occupancy bit per column in flops, set when the
-column is written for the current tile and cleared when the buffer is released
-or its tile is aborted. A word whose bit is clear reads as empty.
+column is written for the current tile and cleared when the next tile starts
+filling the buffer or its tile is aborted. A word whose bit is clear reads as empty.
 
 Each bank is an SRAM macro behind ``kmb_bank_ram``. The kit's simulation model
 ORs a write into the old word and drives X while the enable is low. The
@@ -356,73 +357,74 @@ of these paths. The south port delay at A0 is therefore 740.7 - 250.0 =
 7.1 Slice
 ---------
 
-The slice outline is 208.4 x 259.2 um. It follows from the macro area and the
-estimated cell area at the target utilization, as shown below, and is set
-again from the first placed cell area.
+The slice outline is 175.824 x 209.52 um, with a core 1.08 um inside each
+edge. Its area follows from the macros and the placed cells at the target
+utilization, and its shape from the top's outline (section 7.2). The width
+is a whole number of 0.432-um steps, on which sites and M5 tracks meet, and
+the height a whole number of 2.16-um steps, on which rows and M4 tracks meet.
 
-================================== =========================================
+================================== =============================================
 Item                               Value
-================================== =========================================
-Macros                             18 x 16.72 x 84 = 25,281 um2
-Standard cells (estimate)          about 6,100 um2
-Area at 58% utilization            (25,281 + 6,100) / 0.58 = 54,100 um2
-Outline                            208.4 x 259.2 = 54,017 um2
-Utilization of the outline         58.1%
-================================== =========================================
+================================== =============================================
+Macros                             18 x 16.72 x 42 = 12,640 um2
+Placed cells and macros (run 005)  20,982 um2
+Core at 58% utilization            20,982 / 0.58 = 36,176 um2
+Core                               173.66 x 207.36 = 36,011 um2
+Utilization of the core            58.3%
+Outline                            407 x 0.432 by 97 x 2.16 = 175.824 x 209.52 um
+================================== =============================================
 
-The macros stand in two tiers of nine, long edges vertical. Buffer 0 fills
-the north tier and buffer 1 the south tier, so bank b of both buffers lies in
-one column, bank 0 at the west. A macro has all its signal pins on one long
-edge (M4), so the macros stand in facing pairs around common pin channels of
-about 11 um, and the ninth column has a channel of its own. The outline is
-filled as follows.
+The macros stand as nine facing pairs. Pair b holds bank b of buffer 0 on
+the west, mirrored so that its pins face east, and bank b of buffer 1 on the
+east, so both macros of a bank face one pin channel of 10.8 um. The buffer
+select of each bank sits in that channel. The pairs form a 3 x 3 grid in
+which pair b stands in row b div 3 (x mod 3, row 0 at the north) and column
+b mod 3 (y mod 3), so the grid repeats the bank interleave and the window and
+rotation logic at the middle of the grid lies about equally far from all
+nine pairs. The grid is laid out as follows.
 
-=================== ======================================== ===========
-Item                Derivation                               Size
-=================== ======================================== ===========
-Macro columns       9 x 16.72                                150.5 um
-Pin channels        5 x 11                                   55.0 um
-Slice edges         remainder                                2.9 um
-Slice width                                                  208.4 um
-Macro tiers         2 x 84                                   168.0 um
-Bands               north, central and south                 91.2 um
-Slice height                                                 259.2 um
-=================== ======================================== ===========
+=================== ============================================= ===========
+Item                Derivation                                    Size
+=================== ============================================= ===========
+Pair width          2 x 16.72 + 10.8                              44.24 um
+Column pitch        29 x 2.16                                     62.64 um
+Column streets      62.64 - 44.24                                 18.4 um
+Row pitch           27 x 2.16                                     58.32 um
+Row streets         58.32 - 42                                    16.32 um
+North band          scatter, under the feed pins                  24.96 um
+South band          compactor, output queue and pair registers    25.92 um
+=================== ============================================= ===========
 
-The central band between the tiers holds the buffer select, the rotation,
-the window register and the select stage, so the nine words of a read travel
-at most one tier height. The scatter lies in the north band, under the feed
-pins. The compactor, the output queue and the pair registers lie in the south
-band, over the pair pins. The split of the 91.2 um between the bands follows
-the first placement.
+The two-tier floorplan of the plan, with nine 42-um macros in each tier
+across 208.4 um, also routed and met timing (run 003), but it made the die
+8.1:1.
 
 7.2 Top
 -------
 
-The die outline is 1755.5 x 295.9 um, long edges north and south. The slices
-stand in one row in orientation R0, slice 0 at the west, with 10-um channels
-against a limit of 12 um. The outline is derived below.
+The die outline is 1496.448 x 246.24 um, long edges north and south. The
+slices stand in one row in orientation R0, slice 0 at the west, with
+10.368-um channels against a limit of 12 um. The flow takes the slice size
+from its abstract, and the outline is derived below.
 
 =========================== ============================================ ============
 Item                        Derivation                                   Size
 =========================== ============================================ ============
-Slice row                   8 x 208.4 + 7 x 10                           1737.2 um
-West margin                 scan pins and scan routing                   12.0 um
-East margin                 remainder, no pins                           6.3 um
-Width                                                                    1755.5 um
-South strip                 one repeater per pair pin                    6.5 um
-Slice                                                                    259.2 um
-North strip                 ingress, configuration, feed, events         30.0 um
-Spare at the north edge                                                  0.2 um
-Height                                                                   295.9 um
-Area                        1755.5 x 295.9                               0.519 mm2
-Aspect                      1755.5 / 295.9                               5.93
-Slice share of the area     8 x 54,017 / 519,452                         83%
+West margin                 scan pins and scan routing                   12.096 um
+Slice row                   8 x 175.824 + 7 x 10.368                     1479.168 um
+East margin                 remainder, no pins                           5.184 um
+Width                                                                    1496.448 um
+South strip                 one repeater per pair pin                    6.48 um
+Slice                                                                    209.52 um
+North strip                 ingress, configuration, feed, events         30.24 um
+Height                                                                   246.24 um
+Area                        1496.448 x 246.24                            0.368 mm2
+Aspect                      1496.448 / 246.24                            6.08
 =========================== ============================================ ============
 
-Slice s has its lower-left corner at x = 12 + 218.4 s um, y = 6.5 um. The
-die centre (x = 877.75 um) lies in the channel between slices 3 and 4, under
-the ingress and configuration logic at the centre of the north strip.
+Slice s has its lower-left corner at x = 12.096 + 186.192 s um, y = 6.48 um.
+The die centre lies in the channel between slices 3 and 4, under the
+ingress and configuration logic at the centre of the north strip.
 
 7.3 Pins and layers
 -------------------
@@ -430,24 +432,27 @@ the ingress and configuration logic at the centre of the north strip.
 The pins on each edge of the die are counted below against the edge length.
 The test pins number 2N + 2 with N = 68 chains.
 
-======= ================================================= ======= ========== ===============
-Edge    Pins                                              Count   Length     Mean pitch
-======= ================================================= ======= ========== ===============
-North   ingress 260, events 16, clocks and resets 4       280     1755.5 um  6.3 um
-South   eight pair ports of 305                           2,440   1755.5 um  0.68 um per slice
-West    scan_in 68, scan_out 68, scan_en, test_mode       138     295.9 um   2.14 um
+======= ================================================= ======= =========== ==================
+Edge    Pins                                              Count   Length      Mean pitch
+======= ================================================= ======= =========== ==================
+North   ingress 260, events 16, clocks and resets 4       280     1496.4 um   5.3 um
+South   eight pair ports of 305                           2,440   1496.4 um   0.528 um in a slice
+West    scan_in 68, scan_out 68, scan_en, test_mode       138     246.2 um    1.78 um
 East    none                                              0
-======= ================================================= ======= ========== ===============
+======= ================================================= ======= =========== ==================
 
-The ingress, clock and reset pins sit at the centre of the north edge, and
-``evt_tile_done[s]`` above slice s. The 305 pins of pair port s lie under
-slice s, each directly below the slice's own pin, so 305 pins share 208.4 um
-at a pitch of 0.68 um (14 tracks of M5). The die's north and south pins are on
-M5 and its west pins on M4.
+The ingress, clock, reset and ``evt_error`` pins sit at the centre of the
+north edge, and ``evt_tile_done[s]`` above slice s. The 305 pins of pair port
+s lie under slice s, each directly below the slice's own pin, at a pitch of
+0.528 um (11 tracks of M5). Pair pin j of a slice lies 7.644 + 0.528 j um
+from its west edge, lane 0 to 7 from the west, each lane in the order
+``pair_valid``, ``pair_kernel``, ``pair_in_row``, ``pair_out_row``, lowest bit
+first, and ``pair_credit`` last. The die's north and south pins are on M5 and
+its west pins on M4.
 
-The slice has 286 pins on its north edge (feed 261, clock and reset 2,
-events 5, test 18 at the west end) at a mean pitch of 0.73 um, and its 305
-pair pins on its south edge, all on M5. The routing layers are listed below.
+The slice has its feed, clock, reset and event pins on its north edge at the
+same pitch, its test pins at the west end of that edge, and its 305 pair pins
+on its south edge, all on M5. The routing layers are listed below.
 
 ======= ===================================== ================================
 Level   Signals                               Supplies

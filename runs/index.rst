@@ -1,0 +1,28 @@
+.. ----------------------------------------------------------------------
+.. index.rst  Table of layout and synthesis runs
+.. ----------------------------------------------------------------------
+
+===================
+Kirkbean-KMB runs
+===================
+
+Every run that reached a stage of the flow is listed below. WNS is setup
+slack at the slow corner, at the flow's 714.3 ps with B0's uncertainty and
+at A0's 740.7 ps. Hold is at the slow corner. A run with a record has its
+number in bold.
+
+======= ======== ====== ================= ============ ============ ===== ========= ========= ====== ===============
+Run     Commit   Level  Stage reached     WNS 714.3    WNS 740.7    TNS   Hold      Overflow  DRC    Area
+======= ======== ====== ================= ============ ============ ===== ========= ========= ====== ===============
+**001** 888e6a7  both   synthesis         -119.8 ps    --           --    --        --        --     43,742 cells
+002     888e6a7  slice  route, depth 8    +21.4 ps     +25.8 ps     0     --        0         0      59%
+**003** 9d67b82  slice  route, two tiers  +25.4 ps     +35.1 ps     0     +17.8 ps  0         0      21,402 um2, 59%
+004     888e6a7  top    place, stand-in   +44.3 ps     +65.9 ps     0     +7.8 ps   --        --     stand-in views
+**005** e6b47d0  slice  route, pair grid  +21.3 ps     +25.5 ps     0     +15.9 ps  0         0      21,271 um2, 59%
+**006** 7208230  top    place             +53.1 ps     +52.2 ps     0     +27.4 ps  --        --     81% of die
+======= ======== ====== ================= ============ ============ ===== ========= ========= ====== ===============
+
+Run 001 gives the slice at depth 4 and synthesis' own slack estimate. Run 002
+used the flow scripts of the working tree before commit cf60355 with the
+plan's depth-8 outline, and run 004 a stand-in abstract and timing view of
+the slice, so neither counts for the delivered design.
