@@ -140,4 +140,5 @@ clean-slice:
 # ----------------------------------------------------------------------
 
 include flow/kmb_top/rules.mk
+include flow/gds.mk
 include tools/equiv.mk
