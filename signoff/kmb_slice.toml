@@ -66,6 +66,82 @@ name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
 # ----------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------
+
+# The reserved bits of the voxel lanes that the header does not use, and
+# the test mode, which the slice has no use for because its reset comes
+# already synchronized from the top.
+[[allow]]
+what   = "unread_input"
+names  = [
+    "feed_data[44]",
+    "feed_data[45]",
+    "feed_data[46]",
+    "feed_data[47]",
+    "feed_data[60]",
+    "feed_data[61]",
+    "feed_data[62]",
+    "feed_data[112]",
+    "feed_data[113]",
+    "feed_data[114]",
+    "feed_data[115]",
+    "feed_data[116]",
+    "feed_data[117]",
+    "feed_data[118]",
+    "feed_data[119]",
+    "feed_data[120]",
+    "feed_data[121]",
+    "feed_data[122]",
+    "feed_data[123]",
+    "feed_data[124]",
+    "feed_data[125]",
+    "feed_data[126]",
+    "feed_data[171]",
+    "feed_data[172]",
+    "feed_data[173]",
+    "feed_data[174]",
+    "feed_data[175]",
+    "feed_data[176]",
+    "feed_data[177]",
+    "feed_data[178]",
+    "feed_data[179]",
+    "feed_data[180]",
+    "feed_data[181]",
+    "feed_data[182]",
+    "feed_data[183]",
+    "feed_data[184]",
+    "feed_data[185]",
+    "feed_data[186]",
+    "feed_data[187]",
+    "feed_data[188]",
+    "feed_data[189]",
+    "feed_data[190]",
+    "feed_data[235]",
+    "feed_data[236]",
+    "feed_data[237]",
+    "feed_data[238]",
+    "feed_data[239]",
+    "feed_data[240]",
+    "feed_data[241]",
+    "feed_data[242]",
+    "feed_data[243]",
+    "feed_data[244]",
+    "feed_data[245]",
+    "feed_data[246]",
+    "feed_data[247]",
+    "feed_data[248]",
+    "feed_data[249]",
+    "feed_data[250]",
+    "feed_data[251]",
+    "feed_data[252]",
+    "feed_data[253]",
+    "feed_data[254]",
+    "test_mode",
+]
+reason = "reserved voxel-lane bits outside the header fields, and the test mode of a slice whose reset is synchronized by the top"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 

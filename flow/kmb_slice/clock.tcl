@@ -53,5 +53,8 @@ repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 
+# Cells added in this step get their supply pins
+global_connect
+
 write_db  $build_dir/clock.odb
 write_def $build_dir/clock.def

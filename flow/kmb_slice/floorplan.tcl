@@ -138,6 +138,9 @@ swap_scan_flops scan_en $sync_first_stages
 # Save
 # ----------------------------------------------------------------------
 
+# Cells added in this step get their supply pins
+global_connect
+
 write_db  $build_dir/floorplan.odb
 write_def $build_dir/floorplan.def
 report_design_area

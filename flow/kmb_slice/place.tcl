@@ -42,5 +42,8 @@ check_placement
 # Save
 # ----------------------------------------------------------------------
 
+# Cells added in this step get their supply pins
+global_connect
+
 write_db  $build_dir/place.odb
 write_def $build_dir/place.def

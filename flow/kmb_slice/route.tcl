@@ -34,5 +34,8 @@ foreach vt {R L SL} {
 filler_placement $fillers
 check_placement
 
+# Cells added in this step get their supply pins
+global_connect
+
 write_db  $build_dir/route.odb
 write_def $build_dir/route.def
