@@ -6,9 +6,25 @@ source flow/kmb_top/setup.tcl
 set stage $::env(REPORT_STAGE)
 set tag   $::env(REPORT_TAG)
 read_db $build_dir/$stage.odb
-read_modes
+
+# Behind the tree the clocks are propagated and the fast corner is timed
+# for hold. Routed stages are extracted, and the constraints are read
+# again so that the mean clock arrival counts the extracted wires.
+set corners slow
+if {$stage in {clock route}} {
+    set ::clock_tree_built 1
+    set corners {slow fast}
+}
+read_modes $corners
 set_wire_models
-estimate_parasitics -placement
+if {$stage eq "route"} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    read_modes_again
+} else {
+    estimate_parasitics -placement
+}
+set scenes [lmap corner $corners { list func_$corner shift_$corner }]
+set scenes [concat {*}$scenes]
 
 # ----------------------------------------------------------------------
 # Timing
@@ -19,7 +35,7 @@ report_clock_properties                                         > $out
 report_worst_slack -max                                        >> $out
 report_worst_slack -min                                        >> $out
 report_tns                                                     >> $out
-foreach scene {func_slow shift_slow} {
+foreach scene $scenes {
     set handle [open $out a]
     puts $handle "\n==== $scene"
     close $handle
@@ -28,6 +44,34 @@ foreach scene {func_slow shift_slow} {
 }
 report_checks -scenes func_slow -path_delay max -through [get_ports pair*] >> $out
 report_check_types -max_slew -max_capacitance -max_fanout -violators       >> $out
+
+# ----------------------------------------------------------------------
+# Clock latency and skew
+# ----------------------------------------------------------------------
+
+# The top's registers are reported by their mean arrival, the slices by
+# the arrival at each clock pin, to which the slice adds its own tree.
+if {$::clock_tree_built} {
+    set handle [open $out a]
+    foreach scene [lsearch -all -inline $scenes func_*] {
+        puts $handle "\n==== clock arrival, $scene"
+        foreach clock {clk_core clk_fe} {
+            puts $handle [format "%-8s registers, mean %7.1f ps" $clock [mean_clock_arrival $clock $scene]]
+        }
+        foreach pin [get_pins -of_objects [get_cells -filter "ref_name == kmb_slice"] -filter "name == clk_core"] {
+            with_output_to_variable text { report_arrival -scene $scene -digits 1 $pin }
+            regexp {\(clk_core \^\) r (\S+):(\S+)} $text -> early late
+            puts $handle [format "%-20s early %7.1f  late %7.1f ps" [get_full_name $pin] $early $late]
+        }
+    }
+    close $handle
+    foreach scene [lsearch -all -inline $scenes func_*] {
+        report_clock_latency -scenes $scene                           >> $out
+        report_clock_latency -scenes $scene -include_internal_latency >> $out
+        report_clock_skew    -scenes $scene                           >> $out
+        report_clock_skew    -scenes $scene -hold                     >> $out
+    }
+}
 
 # ----------------------------------------------------------------------
 # Utilization of the strips

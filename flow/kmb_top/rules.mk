@@ -9,17 +9,19 @@ TOP_RTL    ?= $(addprefix rtl/,kmb_top.v kmb_ingress.v kmb_config.v kmb_distribu
                 kmb_events.v kmb_sync.v kmb_reset_sync.v kmb_clock_gate.v kmb_slice.v)
 TOP_SDC    := constraints/kmb_top_func.sdc constraints/kmb_top_shift.sdc
 TOP_VIEWS   = $(SLICE_LEF) $(SLICE_LIB)
+SLICE_FAST_LIB ?= $(SLICE_BUILD)/views/kmb_slice_FF.lib
+TOP_CORNER_VIEWS = $(TOP_VIEWS) $(SLICE_FAST_LIB)
 
 # A0 is synthesized, placed and repaired at B0's period and uncertainty,
 # and reported at both.
 TOP_PERIOD_PS      ?= 714.3
 TOP_UNCERTAINTY_PS ?= 21.4
 TOP_FLOW_ENV = CORE_PERIOD_PS=$(TOP_PERIOD_PS) CORE_UNCERTAINTY_PS=$(TOP_UNCERTAINTY_PS)
-TOP_ENV      = TOP_BUILD=$(TOP_BUILD) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB)
+TOP_ENV      = TOP_BUILD=$(TOP_BUILD) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB)
 
 TOP_VIEWER ?= $(VIEWER)
 
-.PHONY: synth-top floorplan-top place-top clean-top FORCE
+.PHONY: synth-top floorplan-top place-top clock-top route-top clean-top FORCE
 
 # ----------------------------------------------------------------------
 # Input sums
@@ -76,6 +78,38 @@ place-top: $(TOP_BUILD)/place.odb $(TOP_BUILD)/place_grid.png \
 $(TOP_BUILD)/place.odb: $(TOP_STAMPS)/place.sum
 	@mkdir -p $(TOP_LOGS)
 	$(TOP_FLOW_ENV) $(TOP_ENV) $(PNR) flow/kmb_top/place.tcl > $(TOP_LOGS)/place.log 2>&1
+
+# ----------------------------------------------------------------------
+# Clock trees and repair at both corners
+# ----------------------------------------------------------------------
+
+TOP_CLOCK := $(addprefix flow/kmb_top/,setup.tcl clock.tcl)
+$(eval $(call top_stamp,clock,$(TOP_BUILD)/place.odb $(TOP_CLOCK) $(TOP_SDC) $(TOP_CORNER_VIEWS),$(TOP_FLOW_ENV) $(PNR)))
+
+clock-top: $(TOP_BUILD)/clock.odb \
+    $(TOP_BUILD)/reports/clock_timing_A0.txt $(TOP_BUILD)/reports/clock_timing_B0.txt
+
+$(TOP_BUILD)/clock.odb: $(TOP_STAMPS)/clock.sum
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_FLOW_ENV) $(TOP_ENV) $(PNR) flow/kmb_top/clock.tcl > $(TOP_LOGS)/clock.log 2>&1
+
+# ----------------------------------------------------------------------
+# Routing, repair on extracted wires and fill
+# ----------------------------------------------------------------------
+
+TOP_ROUTE := $(addprefix flow/kmb_top/,setup.tcl route.tcl)
+$(eval $(call top_stamp,route,$(TOP_BUILD)/clock.odb $(TOP_ROUTE) $(TOP_SDC) $(TOP_CORNER_VIEWS),$(TOP_FLOW_ENV) $(PNR)))
+
+route-top: $(TOP_BUILD)/route.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/route_grid.png \
+    $(TOP_BUILD)/reports/route_timing_A0.txt $(TOP_BUILD)/reports/route_timing_B0.txt
+
+$(TOP_BUILD)/route.odb: $(TOP_STAMPS)/route.sum
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_FLOW_ENV) $(TOP_ENV) $(PNR) flow/kmb_top/route.tcl > $(TOP_LOGS)/route.log 2>&1
+
+# Sign-off reads the routed layout as final.def, and route.v is its netlist.
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/route.odb
+	cp $(TOP_BUILD)/route.def $@
 
 # ----------------------------------------------------------------------
 # Reports and pictures

@@ -43,14 +43,56 @@ proc read_views {} {
 # ----------------------------------------------------------------------
 
 # Both modes are timed at once, so that repair also buffers the scan
-# routes for shift and pads the chains for hold.
-proc read_modes {} {
+# routes for shift and pads the chains for hold. Behind the clock tree
+# the fast corner joins them, with the slice's own FF view.
+proc read_modes {{corners slow}} {
+    global func_sdc shift_sdc
+    set slow_libraries [lmap library [get_libs *] { get_name $library }]
+    if {"fast" in $corners} { read_fast_views }
+    read_sdc -mode func  $func_sdc
+    read_sdc -mode shift $shift_sdc
+    define_scene func_slow  -mode func  -liberty $slow_libraries
+    define_scene shift_slow -mode shift -liberty $slow_libraries
+    if {"fast" in $corners} {
+        set fast_libraries {}
+        foreach library [get_libs *] {
+            if {[get_name $library] ni $slow_libraries} { lappend fast_libraries [get_name $library] }
+        }
+        define_scene func_fast  -mode func  -liberty $fast_libraries
+        define_scene shift_fast -mode shift -liberty $fast_libraries
+    }
+    propagate_clocks
+}
+
+# Reads the constraints of both modes again, once the tree is built and
+# the port budgets can refer to the mean clock arrival.
+proc read_modes_again {} {
     global func_sdc shift_sdc
     read_sdc -mode func  $func_sdc
     read_sdc -mode shift $shift_sdc
-    set libraries [lmap library [get_libs *] { get_name $library }]
-    define_scene func_slow  -mode func  -liberty $libraries
-    define_scene shift_slow -mode shift -liberty $libraries
+    propagate_clocks
+}
+
+proc propagate_clocks {} {
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} return
+    foreach mode {func shift} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+}
+
+# The fast corner's cells and slice view. Each file of a family is read
+# once, the oldest where the kit has two.
+proc read_fast_views {} {
+    global lib_dir
+    foreach vt {LVT RVT SLVT} {
+        foreach family {INVBUF SIMPLE AO OA} {
+            read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_${vt}_FF_nldm_*.lib.gz]] 0]
+        }
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+    }
+    read_liberty $::env(SLICE_FAST_LIB)
 }
 
 # ----------------------------------------------------------------------
