@@ -82,11 +82,12 @@ set_input_delay  {*}$outside -min 0.0          [get_ports rst_core_n]
 # ----------------------------------------------------------------------
 
 # The top's south window at B0 is 35% of 714.3 ps less 21.4 ps of
-# uncertainty (228.6 ps). The top keeps 30 ps of it for about 8 um of
-# wire and one repeater, and the slice gets the rest from the mean clock
-# arrival to its pin. The delays follow the period, so A0 leaves exactly
+# uncertainty (228.6 ps). The top keeps 50 ps of it for about 8 um of
+# wire, one repeater (38 ps at the top's first routing) and the derate
+# of the slice's insertion, and the slice gets the rest from the mean
+# clock arrival to its pin. The delays follow the period, so A0 leaves exactly
 # B0's window and the ECO needs no change on these paths.
-set south_window  198.6
+set south_window  178.6
 set south_delay   [expr {$core_period - $core_uncertainty - $south_window}]
 set south_inputs  [get_ports pair_credit]
 set south_outputs [get_ports {pair_valid[*] pair_kernel[*] pair_in_row[*] pair_out_row[*]}]

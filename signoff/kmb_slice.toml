@@ -46,8 +46,8 @@ output_pct = [0, 20]
 [[timing.port]]
 name      = "pair*"
 modes     = ["func"]
-input_ns  = [0, 0.5198]
-output_ns = [0, 0.5198]
+input_ns  = [0, 0.5398]
+output_ns = [0, 0.5398]
 
 # Feed, events and scan, registered at both ends by the top
 [[timing.port]]

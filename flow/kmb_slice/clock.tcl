@@ -46,10 +46,16 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The scan enable tree gets new loads from the clock stage, and its slew
+# is held a little inside the library's limit.
+repair_design -case_ports -slew_margin 5
 repair_timing -setup
 
-# Hold inside the slice reads a few ps worse in flat timing at the top.
-repair_timing -hold -hold_margin 5
+# Hold is repaired at the slow corner only. The margin covers the fast
+# corner, where the banks' enable pins missed by 6 ps with a 5-ps margin,
+# and flat timing at the top, which reads a few ps worse.
+repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement
 

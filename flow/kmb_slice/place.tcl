@@ -19,6 +19,14 @@ global_placement -density 0.62 -pad_left 1 -pad_right 1
 stitch_scan_chains 8 2000 scan_in scan_out $build_dir/scan_chains.txt
 
 # ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+# Every input gets its own buffer at the pin, so the outside sees one
+# known load and no port drives logic directly.
+buffer_ports -inputs
+
+# ----------------------------------------------------------------------
 # Timing-driven placement and repair
 # ----------------------------------------------------------------------
 

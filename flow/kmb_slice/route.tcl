@@ -17,7 +17,7 @@ estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 20
 detailed_placement
 global_route -end_incremental
 
