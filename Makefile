@@ -142,3 +142,4 @@ clean-slice:
 include flow/kmb_top/rules.mk
 include flow/gds.mk
 include tools/equiv.mk
+include scripts/checks.mk

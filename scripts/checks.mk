@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------
+# checks.mk  Scan shift and unknown-output checks
+# ----------------------------------------------------------------------
+
+include tools/sim.mk
+
+.PHONY: scan-slice scan-top xprop
+
+# ----------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------
+
+# Any layout database with the chains stitched will do (place onward).
+# SCAN_BAD=N bypasses one register of chain N, and the run must fail.
+SCAN_BUILD         ?= build/scan
+SCAN_SLICE_DB      ?= $(SLICE_BUILD)/place.odb
+SCAN_TOP_DB        ?= $(TOP_BUILD)/place.odb
+SCAN_SLICE_NETLIST ?= $(SCAN_BUILD)/kmb_slice.v
+SCAN_TOP_NETLIST   ?= $(SCAN_BUILD)/kmb_top.v
+SCAN_SLICE_CHAINS  ?= $(SLICE_BUILD)/scan_chains.txt
+SCAN_TOP_CHAINS    ?= $(TOP_BUILD)/reports/scan_chains.txt
+SCAN_BAD           ?=
+SCAN_OPTIONS        = $(if $(SCAN_BAD),--bad --bad-chain $(SCAN_BAD))
+
+$(SCAN_BUILD)/kmb_slice.v: $(SCAN_SLICE_DB) flow/common/netlist.tcl
+	@mkdir -p $(@D)
+	DATABASE=$(SCAN_SLICE_DB) NETLIST_OUT=$@ $(PNR) flow/common/netlist.tcl > $(SCAN_BUILD)/kmb_slice_netlist.log 2>&1
+
+$(SCAN_BUILD)/kmb_top.v: $(SCAN_TOP_DB) $(SLICE_LEF) flow/common/netlist.tcl
+	@mkdir -p $(@D)
+	DATABASE=$(SCAN_TOP_DB) EXTRA_LEF=$(SLICE_LEF) NETLIST_OUT=$@ $(PNR) flow/common/netlist.tcl > $(SCAN_BUILD)/kmb_top_netlist.log 2>&1
+
+scan-slice: $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS)
+	SIM="$(GATE_SIM)" python3 scripts/scan_shift.py --level kmb_slice \
+	    --netlist $(SCAN_SLICE_NETLIST) --chains $(SCAN_SLICE_CHAINS) \
+	    --work $(SCAN_BUILD)/kmb_slice $(SCAN_OPTIONS)
+
+# The top runs with the slice netlist in every slice instance.
+scan-top: $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS)
+	SIM="$(GATE_SIM)" python3 scripts/scan_shift.py --level kmb_top \
+	    --netlist $(SCAN_TOP_NETLIST) --chains $(SCAN_TOP_CHAINS) \
+	    --slice-netlist $(SCAN_SLICE_NETLIST) --slice-chains $(SCAN_SLICE_CHAINS) \
+	    --work $(SCAN_BUILD)/kmb_top $(SCAN_OPTIONS)
+
+# ----------------------------------------------------------------------
+# Unknown outputs after reset
+# ----------------------------------------------------------------------
+
+# One four-state run from unknown registers, then one a seed from a
+# random two-state start. XPROP_BAD=1 holds the pair credits unknown for
+# two cycles, and the four-state run must fail.
+XPROP_BUILD ?= build/xprop
+XPROP_SEEDS ?= 1 2 3 4
+XPROP_BAD   ?=
+XPROP_FILES  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    models/fakeram_256x64.v $(sort $(SLICE_RTL) $(TOP_RTL)) tests/xprop_tb.sv
+
+xprop:
+	@mkdir -p $(XPROP_BUILD)
+	@$(RTL_SIM) $(XPROP_FILES) --top xprop_tb $(if $(XPROP_BAD),+bad) > $(XPROP_BUILD)/four_state.log 2>&1; \
+	    status=$$?; grep -E "UNKNOWN|XPROP" $(XPROP_BUILD)/four_state.log; \
+	    echo "xprop four-state: exit $$status"; exit $$status
+	@for seed in $(XPROP_SEEDS); do \
+	    $(RTL_SIM) $(call random_start,$$seed,kmb_top) $(XPROP_FILES) --top xprop_tb \
+	        > $(XPROP_BUILD)/random_$$seed.log 2>&1; \
+	    status=$$?; grep -E "UNKNOWN|XPROP" $(XPROP_BUILD)/random_$$seed.log; \
+	    echo "xprop random start $$seed: exit $$status"; \
+	    if [ $$status -ne 0 ]; then exit $$status; fi; \
+	done
