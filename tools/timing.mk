@@ -1,0 +1,10 @@
+# ----------------------------------------------------------------------
+# timing.mk  Simulator settings of the latency check
+# ----------------------------------------------------------------------
+
+# The latency runs simulate the RTL under the top testbench, with the
+# kit's cell models for the clock gate.
+LATENCY_SIM = $(SIM) -nospecify --top kmb_tb
+
+# The simulator's message for a failed concurrent assertion
+LATENCY_ASSERT_MESSAGE = ProcAssertFail
