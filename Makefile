@@ -143,3 +143,4 @@ include flow/kmb_top/rules.mk
 include flow/gds.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/timing.mk

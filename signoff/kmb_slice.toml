@@ -150,3 +150,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# IR drop is judged with every bank at no less than 1.6 mW. The workload
+# gave 0.475 to 0.499 mW a bank (run 007), so each gets 1.13 mW more.
+[power]
+macro_mw.fakeram_256x64 = 1.13

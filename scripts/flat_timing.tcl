@@ -1,0 +1,172 @@
+# ----------------------------------------------------------------------
+# flat_timing.tcl  Top and slices timed flat, one mode and corner
+# ----------------------------------------------------------------------
+
+set mode     $::env(FLAT_MODE)
+set corner   $::env(LIB_CORNER)
+set out_file $::env(FLAT_REPORT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# The functional constraints take the period from CORE_PERIOD_PS, with
+# the specification's 3% setup uncertainty.
+if {[info exists ::env(FLAT_PERIOD)] && $::env(FLAT_PERIOD) ne ""} {
+    set ::env(CORE_PERIOD_PS)      $::env(FLAT_PERIOD)
+    set ::env(CORE_UNCERTAINTY_PS) [format %.1f [expr {0.03 * $::env(FLAT_PERIOD)}]]
+}
+
+set_thread_count 4
+
+# ----------------------------------------------------------------------
+# Liberty and netlists
+# ----------------------------------------------------------------------
+
+# No LEF is read, so the design is linked for timing alone, and fillers,
+# taps and decaps become empty boxes.
+foreach vt {RVT LVT SLVT} {
+    foreach family {INVBUF SIMPLE AO OA} {
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach macro {fakeram_256x128 fakeram_256x64} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+read_verilog $::env(TOP_NETLIST)
+read_verilog $::env(SLICE_NETLIST)
+link_design kmb_top
+
+set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == kmb_slice"] { get_full_name $cell }]]
+if {[llength $slices] == 0} {
+    puts "FAIL flat_timing $mode $corner: no slice instance linked"
+    exit 1
+}
+
+# FLAT_BAD=1 clocks the first slice straight from the clock pin, ahead
+# of the top's tree, and the run must then fail.
+if {[info exists ::env(FLAT_BAD)] && $::env(FLAT_BAD) eq "1"} {
+    set slice_clock [get_pins [lindex $slices 0]/clk_core]
+    disconnect_pin [get_nets -of_objects $slice_clock] $slice_clock
+    connect_pin clk_core $slice_clock
+    puts "bad input: [get_full_name $slice_clock] moved to net clk_core"
+}
+
+# ----------------------------------------------------------------------
+# Constraints and parasitics
+# ----------------------------------------------------------------------
+
+# The SDC goes first, because a load set after the SPEF is timed wrongly
+# until the SPEF is read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+read_spef $::env(TOP_SPEF)
+foreach slice $slices {
+    read_spef -path $slice $::env(SLICE_SPEF)
+}
+
+# ----------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------
+
+set report [open $out_file w]
+proc say {text} {
+    global report
+    puts $report $text
+    puts $text
+}
+
+proc worst_of {paths} {
+    if {[llength $paths] == 0} { return "" }
+    get_property [lindex $paths 0] slack
+}
+
+proc show {value} {
+    if {$value eq ""} { return "       -" }
+    format "%8.1f" $value
+}
+
+set period [get_property [get_clocks clk_core] period]
+say [format "kmb_top flat, mode %s, corner %s, clk_core %.1f ps, %d slices" $mode $corner $period [llength $slices]]
+say [format "top SPEF   %s" $::env(TOP_SPEF)]
+say [format "slice SPEF %s" $::env(SLICE_SPEF)]
+if {[llength [info commands mean_clock_arrival]]} {
+    say [format "port delays from the mean clk_core arrival over all registers, %.1f ps" [mean_clock_arrival clk_core]]
+}
+say ""
+
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns  [sta::worst_slack -min]
+set hold_tns  [sta::total_negative_slack -min]
+set setup_misses [sta::endpoint_violation_count max]
+set hold_misses  [sta::endpoint_violation_count min]
+
+say [format "%-8s %9s %11s %9s" check "WNS ps" "TNS ps" endpoints]
+say [format "%-8s %9.1f %11.1f %9d" setup $setup_wns $setup_tns $setup_misses]
+say [format "%-8s %9.1f %11.1f %9d" hold  $hold_wns  $hold_tns  $hold_misses]
+
+# ----------------------------------------------------------------------
+# South ports
+# ----------------------------------------------------------------------
+
+set pair_outputs [get_ports -quiet {pair*_valid[*] pair*_kernel[*] pair*_in_row[*] pair*_out_row[*]}]
+set pair_credits [get_ports -quiet {pair*_credit}]
+say ""
+say [format "%-14s %8s %8s" "south ports" setup hold]
+say [format "%-14s %s %s" "pair outputs" \
+    [show [worst_of [find_timing_paths -to $pair_outputs -path_delay max]]] \
+    [show [worst_of [find_timing_paths -to $pair_outputs -path_delay min]]]]
+say [format "%-14s %s %s" "pair credits" \
+    [show [worst_of [find_timing_paths -from $pair_credits -path_delay max]]] \
+    [show [worst_of [find_timing_paths -from $pair_credits -path_delay min]]]]
+
+with_output_to_variable paths {
+    report_checks -path_delay max -to $pair_outputs -digits 1
+    report_checks -path_delay max -from $pair_credits -digits 1
+    report_checks -path_delay min -group_path_count 3 -digits 1
+    report_checks -path_delay max -group_path_count 3 -digits 1
+}
+puts $report $paths
+
+# ----------------------------------------------------------------------
+# Clock arrival by level
+# ----------------------------------------------------------------------
+
+# Mean of the early and late rising arrivals at the registers of the top
+# and of each slice, as the flat tree delivers them.
+if {$mode eq "func"} {
+    set counts [dict create]
+    set sums   [dict create]
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        set cell_type [get_property $cell ref_name]
+        if {[string match ICG* $cell_type] || [string match fakeram_* $cell_type]} continue
+        set name  [get_full_name $pin]
+        set owner [expr {[regexp {^(u_slice_\d+)/} $name -> slice] ? $slice : "top"}]
+        set value [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+        dict incr counts $owner
+        if {![dict exists $sums $owner]} { dict set sums $owner 0.0 }
+        dict set sums $owner [expr {[dict get $sums $owner] + $value}]
+    }
+    say ""
+    say [format "%-12s %9s %9s" "clk_core" registers "mean ps"]
+    foreach owner [concat top $slices] {
+        if {![dict exists $counts $owner]} continue
+        set count [dict get $counts $owner]
+        say [format "%-12s %9d %9.1f" $owner $count [expr {[dict get $sums $owner] / $count}]]
+    }
+}
+
+# ----------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------
+
+set figure [format "setup WNS %.1f ps TNS %.1f ps (%d ends), hold WNS %.1f ps TNS %.1f ps (%d ends)" \
+    $setup_wns $setup_tns $setup_misses $hold_wns $hold_tns $hold_misses]
+set verdict [expr {$setup_wns >= 0.0 && $hold_wns >= 0.0 ? "PASS" : "FAIL"}]
+say ""
+say "$verdict flat_timing $mode $corner [format %.1f $period] ps: $figure"
+close $report
+exit [expr {$verdict eq "PASS" ? 0 : 1}]

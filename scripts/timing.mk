@@ -1,0 +1,149 @@
+# ----------------------------------------------------------------------
+# timing.mk  SLVT share, clock tree, flat timing and latency checks
+# ----------------------------------------------------------------------
+
+include tools/timing.mk
+
+.PHONY: timing-checks vt-share vt-share-slice vt-share-top clock-tree clock-tree-slice \
+    clock-tree-top flat-timing flat-timing-b0 latency
+
+TIMING_BUILD ?= build/timing
+
+timing-checks: vt-share clock-tree flat-timing latency
+
+# ----------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------
+
+# A0 leaves 4 points of the specification's 35% to the ECO's Vt swaps.
+# VT_BAD=1 counts every cell as SLVT, and the check must fail.
+VT_SLICE_NETLIST ?= $(SLICE_BUILD)/views/kmb_slice.v
+VT_TOP_NETLIST   ?= $(TOP_BUILD)/route.v
+VT_LIMIT         ?= 31
+VT_BAD           ?=
+VT_OPTIONS        = --limit $(VT_LIMIT) $(if $(VT_BAD),--bad)
+
+vt-share: vt-share-slice vt-share-top
+
+vt-share-slice:
+	@python3 scripts/vt_share.py --level kmb_slice --netlist $(VT_SLICE_NETLIST) $(VT_OPTIONS)
+
+vt-share-top:
+	@python3 scripts/vt_share.py --level kmb_top --netlist $(VT_TOP_NETLIST) $(VT_OPTIONS)
+
+# ----------------------------------------------------------------------
+# Parasitics of the routed levels
+# ----------------------------------------------------------------------
+
+# The databases are read as they stand and never rebuilt from here, so
+# each check extracts its level afresh (a few seconds).
+TIMING_SLICE_DB ?= $(SLICE_BUILD)/route.odb
+TIMING_TOP_DB   ?= $(TOP_BUILD)/route.odb
+
+# $(call write_spef,DATABASE,LEVEL)
+define write_spef
+	@mkdir -p $(TIMING_BUILD)
+	@DATABASE=$(1) SPEF_OUT=$(TIMING_BUILD)/$(2).spef $(PNR) scripts/write_spef.tcl \
+	    > $(TIMING_BUILD)/$(2)_spef.log 2>&1 || { echo "FAIL $(2) extraction, see $(TIMING_BUILD)/$(2)_spef.log"; exit 1; }
+endef
+
+# $(call timing_verdict,COMMAND,REPORT,LOG,NAME): runs a check, prints
+# the last line of its report, and fails if the check or its report does.
+define timing_verdict
+rm -f $(2); $(1) > $(3) 2>&1 || status=1; \
+if [ -s $(2) ]; then tail -n 1 $(2); else echo "FAIL $(4): no report, see $(3)"; status=1; fi
+endef
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# One corner a session. The top's resets are bounded by set_max_delay
+# alone, so their registers are no port registers. CLOCK_BAD=1 moves one
+# port register onto the clock root net, and the check must fail.
+CLOCK_CORNERS ?= SS FF
+CLOCK_BAD     ?=
+TOP_ASYNC     ?= rst_core_n rst_fe_n
+CLOCK_ENV      = $(if $(CLOCK_BAD),CLOCK_BAD=1)
+
+clock-tree: clock-tree-slice clock-tree-top
+
+clock-tree-slice:
+	$(call write_spef,$(TIMING_SLICE_DB),kmb_slice)
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	    $(call timing_verdict,LEVEL=kmb_slice LIB_CORNER=$$corner DATABASE=$(TIMING_SLICE_DB) \
+	        SDC_FILE=constraints/kmb_slice_func.sdc SPEF_FILE=$(TIMING_BUILD)/kmb_slice.spef $(CLOCK_ENV) \
+	        CLOCK_REPORT=$(TIMING_BUILD)/clock_kmb_slice_$$corner.txt $(PNR) scripts/clock_tree.tcl,$\
+	        $(TIMING_BUILD)/clock_kmb_slice_$$corner.txt,$(TIMING_BUILD)/clock_kmb_slice_$$corner.log,clock_tree kmb_slice $$corner); \
+	done; exit $$status
+
+clock-tree-top:
+	$(call write_spef,$(TIMING_TOP_DB),kmb_top)
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	    $(call timing_verdict,LEVEL=kmb_top LIB_CORNER=$$corner DATABASE=$(TIMING_TOP_DB) \
+	        SDC_FILE=constraints/kmb_top_func.sdc SPEF_FILE=$(TIMING_BUILD)/kmb_top.spef $(CLOCK_ENV) ASYNC_PORTS="$(TOP_ASYNC)" \
+	        SLICE_CORNER_LIB=$(SLICE_BUILD)/views/kmb_slice_$$corner.lib \
+	        CLOCK_REPORT=$(TIMING_BUILD)/clock_kmb_top_$$corner.txt $(PNR) scripts/clock_tree.tcl,$\
+	        $(TIMING_BUILD)/clock_kmb_top_$$corner.txt,$(TIMING_BUILD)/clock_kmb_top_$$corner.log,clock_tree kmb_top $$corner); \
+	done; exit $$status
+
+# ----------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------
+
+# The slice's own sign-off netlist and SPEF are used when that run read
+# the same DEF as the slice build, and this build's extraction otherwise.
+# FLAT_BAD=1 clocks u_slice_0 from the clock pin, and the run must fail.
+FLAT_TOP_NETLIST   ?= $(TOP_BUILD)/route.v
+FLAT_SLICE_NETLIST ?= $(SLICE_BUILD)/views/kmb_slice.v
+FLAT_SLICE_DEF     ?= $(SLICE_BUILD)/final.def
+FLAT_SIGNOFF       ?= build/signoff/kmb_slice
+FLAT_RUNS          ?= func:SS shift:SS func:FF shift:FF
+FLAT_B0_PERIOD     ?= 714.3
+FLAT_BAD           ?=
+
+# $(call flat_runs,RUNS,PERIOD)
+define flat_runs
+	@status=0; for run in $(1); do \
+	    mode=$${run%%:*}; corner=$${run##*:}; name=flat_$${mode}_$${corner}$(if $(2),_$(2)); \
+	    if [ -f $(FLAT_SIGNOFF)/parasitics/$$corner.spef ] && cmp -s $(FLAT_SIGNOFF)/layout/final.def $(FLAT_SLICE_DEF); then \
+	        slice_netlist=$(FLAT_SIGNOFF)/layout/final.v; slice_spef=$(FLAT_SIGNOFF)/parasitics/$$corner.spef; \
+	    else \
+	        slice_netlist=$(FLAT_SLICE_NETLIST); slice_spef=$(TIMING_BUILD)/kmb_slice.spef; \
+	    fi; \
+	    $(call timing_verdict,FLAT_MODE=$$mode LIB_CORNER=$$corner FLAT_PERIOD=$(2) $(if $(FLAT_BAD),FLAT_BAD=1) \
+	        TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(TIMING_BUILD)/kmb_top.spef \
+	        SLICE_NETLIST=$$slice_netlist SLICE_SPEF=$$slice_spef SDC_FILE=constraints/kmb_top_$$mode.sdc \
+	        FLAT_REPORT=$(TIMING_BUILD)/$$name.txt $(PNR) scripts/flat_timing.tcl,$\
+	        $(TIMING_BUILD)/$$name.txt,$(TIMING_BUILD)/$$name.log,flat_timing $$mode $$corner); \
+	done; exit $$status
+endef
+
+flat-timing:
+	$(call write_spef,$(TIMING_TOP_DB),kmb_top)
+	$(call write_spef,$(TIMING_SLICE_DB),kmb_slice)
+	$(call flat_runs,$(FLAT_RUNS),)
+
+# B0's period, setup in functional mode at the slow corner
+flat-timing-b0:
+	$(call write_spef,$(TIMING_TOP_DB),kmb_top)
+	$(call write_spef,$(TIMING_SLICE_DB),kmb_slice)
+	$(call flat_runs,func:SS,$(FLAT_B0_PERIOD))
+
+# ----------------------------------------------------------------------
+# Latency
+# ----------------------------------------------------------------------
+
+# The runs that load the pair ports and their credits. LATENCY_BAD=1 runs
+# the first on a copy of the RTL whose pair outputs are one register late,
+# and an assertion must fail.
+LATENCY_RUNS  ?= dense credits stall workload
+LATENCY_BENCH ?= build/signoff/kmb_slice/bench
+LATENCY_BAD   ?=
+LATENCY_FILES  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    models/fakeram_256x64.v $(sort $(SLICE_RTL) $(TOP_RTL)) tb/kmb_tb.sv
+
+latency:
+	@SIM="$(LATENCY_SIM)" ASSERT_MESSAGE="$(LATENCY_ASSERT_MESSAGE)" python3 scripts/latency.py \
+	    --runs $(LATENCY_RUNS) --files $(LATENCY_FILES) --work $(TIMING_BUILD)/latency \
+	    --signoff-bench $(LATENCY_BENCH) $(if $(LATENCY_BAD),--bad)
