@@ -5,8 +5,10 @@
 # Synthesis: $(SYNTH) LEVEL OUTDIR RTL_FILES...
 SYNTH = gatesyn tools/synth.tcl
 
-# Layout: $(PNR) SCRIPT.tcl, one stage a session
-PNR   = laypnr -exit
+# Layout: $(PNR) SCRIPT.tcl, one stage a session, and the top's steps
+# that only laypnr has
+PNR       = laypnr -exit
+TOP_HOOKS = tools/top_hooks.tcl
 
 # Simulation: $(SIM) -f FILES.f --top TB --seed N
 SIM   = poppy sim

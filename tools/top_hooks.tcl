@@ -1,0 +1,23 @@
+# ----------------------------------------------------------------------
+# top_hooks.tcl  laypnr steps of the top-level layout flow
+# ----------------------------------------------------------------------
+
+# Clock trees with no skew limit of their own. Latencies set on register
+# clock pins, such as the slice pins' lag, are built as skew.
+proc top_clock_trees {buffers root} {
+    clock_tree_synthesis -buf_list $buffers -root_buf $root \
+        -max_skew 0 -latency_as_skew -apply_ndr root_only
+}
+
+# Repair on extracted wires. Changed nets are routed again, and a round
+# that loses is taken back.
+proc top_routed_repair {rules drc_report} {
+    repair_routed_timing -rounds 2 -hold_margin 5 \
+        -extract_args [list -ext_model_file $rules] \
+        -repair_args {-skip_buffer_removal} \
+        -route_args [list -output_drc $drc_report]
+}
+
+proc top_wiring_check {} {
+    check_wiring
+}
