@@ -18,24 +18,22 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------
 
 # Each slice clock pin is a sink with the insertion delay of its timing
-# view (about 270 ps at SS), so the tree delays the top's own registers
-# by as much and they stay in step with the slice registers. The pair
-# port budgets count from the top's registers and rely on that.
+# view, so the tree delays the top's own registers by as much and they
+# stay in step with the slice registers. The pair port budgets count
+# from the top's registers and rely on that.
 #
-# The 5% derates act on the whole insertion, about 600 ps, and no
-# common path is credited at a port. SLVT buffers keep the trunk short.
-# The slice pins are asked to lead by 10 ps, built as skew, so that the
-# pair outputs and the credit inputs, which pull the slices opposite
-# ways, miss by about the same.
-set slice_lead 10.0
+# The tree builder balances the top's registers against the view's
+# latest internal path (max_clock_tree_path), which lies about 50 ps
+# above the mean slice register arrival that the budgets assume. The
+# slice pins are asked to lag by that much, built as skew, and the
+# routed stage evens out what routing adds.
+set slice_lag 50.0
 set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == kmb_slice"] -filter "name == clk_core"]
-set_clock_latency -$slice_lead $slice_clock_pins
+set_clock_latency $slice_lag $slice_clock_pins
 
-#
 # The leaf nets into the slice clock pins go without the double-spacing
 # rule, which overflowed the one free row above the slice edge there.
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-    -root_buf BUFx16f_ASAP7_75t_SL -max_skew 0 -latency_as_skew -apply_ndr root_only
+top_clock_trees {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} BUFx16f_ASAP7_75t_SL
 
 set ::clock_tree_built 1
 read_modes_again
@@ -61,5 +59,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/clock_repair_paths.txt
 report_design_area > $build_dir/reports/clock_area.txt
+global_connect
 write_db  $build_dir/clock.odb
 write_def $build_dir/clock.def

@@ -129,5 +129,6 @@ swap_scan_flops
 # ----------------------------------------------------------------------
 
 report_design_area > $build_dir/reports/floorplan_area.txt
+global_connect
 write_db  $build_dir/floorplan.odb
 write_def $build_dir/floorplan.def

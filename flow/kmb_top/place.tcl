@@ -199,5 +199,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/place_repair_paths.txt
 report_design_area > $build_dir/reports/place_area.txt
+global_connect
 write_db  $build_dir/place.odb
 write_def $build_dir/place.def

@@ -15,6 +15,120 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ----------------------------------------------------------------------
+# Slice clock pins and pair repeaters
+# ----------------------------------------------------------------------
+
+set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == kmb_slice"] -filter "name == clk_core"]
+
+proc clock_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    regexp {\(clk_core \^\) r (\S+):(\S+)} $text -> early late
+    expr {($early + $late) / 2}
+}
+
+proc driver_cell {pin} {
+    get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+}
+
+# Every slice clock pin has a leaf buffer of its own. Each leaf takes
+# the size and threshold voltage that bring its pin nearest the mean of
+# the slice pins at both corners, a fast-corner ps counting 1.5 times,
+# since the fast corner moves by about two thirds as much.
+proc even_slice_clocks {pins sizes} {
+    set sum_slow 0.0
+    set sum_fast 0.0
+    foreach pin $pins {
+        set sum_slow [expr {$sum_slow + [clock_arrival $pin func_slow]}]
+        set sum_fast [expr {$sum_fast + [clock_arrival $pin func_fast]}]
+    }
+    set mean_slow [expr {$sum_slow / [llength $pins]}]
+    set mean_fast [expr {$sum_fast / [llength $pins]}]
+    foreach pin $pins {
+        set leaf [driver_cell $pin]
+        set masters {}
+        foreach size $sizes {
+            foreach vt {SL L R} { lappend masters ${size}_ASAP7_75t_$vt }
+        }
+        set best ""
+        foreach master $masters {
+            replace_cell $leaf $master
+            set cost [expr {max(abs([clock_arrival $pin func_slow] - $mean_slow), \
+                                1.5 * abs([clock_arrival $pin func_fast] - $mean_fast))}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best $master
+                set best_cost $cost
+            }
+        }
+        replace_cell $leaf $best
+        puts [format "%-20s leaf %-22s slow %6.1f fast %6.1f ps" [get_full_name $pin] $best \
+            [clock_arrival $pin func_slow] [clock_arrival $pin func_fast]]
+    }
+}
+
+# On extracted wires each leaf keeps its size and changes threshold
+# voltage only, which leaves the routes as they are. It takes the one
+# that leaves the most of the worst slack into and out of its slice, at
+# any corner and in either mode.
+proc slice_slack {slice} {
+    set inputs [get_pins -of_objects $slice -filter "direction == input"]
+    set worst {}
+    foreach delay {max min} {
+        foreach ends [list [list -from $slice] [list -to $inputs]] {
+            set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$ends]
+            if {[llength $paths]} { lappend worst [get_property [lindex $paths 0] slack] }
+        }
+    }
+    tcl::mathfunc::min {*}$worst
+}
+
+proc trim_slice_clocks {pins} {
+    foreach pin $pins {
+        set leaf  [driver_cell $pin]
+        set slice [get_cells -of_objects $pin]
+        regsub {_(R|L|SL)$} [get_property $leaf ref_name] {} stem
+        set best ""
+        foreach vt {SL L R} {
+            replace_cell $leaf ${stem}_$vt
+            set slack [slice_slack $slice]
+            if {$best eq "" || $slack > $best_slack} {
+                set best ${stem}_$vt
+                set best_slack $slack
+            }
+        }
+        replace_cell $leaf $best
+        puts [format "%-20s leaf %-22s slow %6.1f fast %6.1f ps, worst slack %6.1f ps" [get_full_name $pin] $best \
+            [clock_arrival $pin func_slow] [clock_arrival $pin func_fast] $best_slack]
+    }
+}
+
+# The repeaters keep their size and place. Each takes the threshold
+# voltage that leaves the most of its worse slack, setup or hold, so the
+# routes stay as they are.
+proc balance_repeaters {} {
+    set changed 0
+    foreach cell [get_cells repeater_pair*] {
+        set pin [get_pins -of_objects $cell -filter "direction == output"]
+        set start [get_property $cell ref_name]
+        regsub {_(R|L|SL)$} $start {} stem
+        unset_dont_touch $cell
+        set best $start
+        set best_slack [expr {min([get_property $pin slack_max], [get_property $pin slack_min])}]
+        foreach vt {R L SL} {
+            replace_cell $cell ${stem}_$vt
+            set slack [expr {min([get_property $pin slack_max], [get_property $pin slack_min])}]
+            if {$slack > $best_slack + 0.5} {
+                set best ${stem}_$vt
+                set best_slack $slack
+            }
+        }
+        replace_cell $cell $best
+        set_dont_touch $cell
+        if {$best ne $start} { incr changed }
+    }
+    puts "pair repeaters changed: $changed"
+}
+
+# ----------------------------------------------------------------------
 # Global route and repair
 # ----------------------------------------------------------------------
 
@@ -26,6 +140,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin 10
+
+# Leaves may change size here, since the detailed route is still to come.
+even_slice_clocks $slice_clock_pins {BUFx4 BUFx8 BUFx12f}
 detailed_placement
 global_route -end_incremental
 
@@ -46,10 +163,12 @@ if {[check_antennas -report_file $build_dir/reports/route_antennas.txt] > 0} {
 # Repair on extracted wires
 # ----------------------------------------------------------------------
 
-repair_routed_timing -rounds 2 -hold_margin 5 \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -repair_args {-skip_buffer_removal} \
-    -route_args [list -output_drc $build_dir/reports/route_drc.rpt]
+top_routed_repair $platform/rcx_patterns.rules $build_dir/reports/route_drc.rpt
+
+# Slice clock leaves and pair repeaters
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+trim_slice_clocks $slice_clock_pins
+balance_repeaters
 
 # ----------------------------------------------------------------------
 # Fill and results
@@ -63,7 +182,7 @@ foreach vt {R L SL} {
 filler_placement $fillers
 global_connect
 check_placement -verbose
-check_wiring
+top_wiring_check
 detailed_route -check_only -output_drc $build_dir/reports/route_drc.rpt
 
 write_db      $build_dir/route.odb

@@ -17,7 +17,8 @@ TOP_CORNER_VIEWS = $(TOP_VIEWS) $(SLICE_FAST_LIB)
 TOP_PERIOD_PS      ?= 714.3
 TOP_UNCERTAINTY_PS ?= 21.4
 TOP_FLOW_ENV = CORE_PERIOD_PS=$(TOP_PERIOD_PS) CORE_UNCERTAINTY_PS=$(TOP_UNCERTAINTY_PS)
-TOP_ENV      = TOP_BUILD=$(TOP_BUILD) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB)
+TOP_ENV      = TOP_BUILD=$(TOP_BUILD) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) \
+               TOP_HOOKS=$(TOP_HOOKS)
 
 TOP_VIEWER ?= $(VIEWER)
 
@@ -83,7 +84,7 @@ $(TOP_BUILD)/place.odb: $(TOP_STAMPS)/place.sum
 # Clock trees and repair at both corners
 # ----------------------------------------------------------------------
 
-TOP_CLOCK := $(addprefix flow/kmb_top/,setup.tcl clock.tcl)
+TOP_CLOCK := $(addprefix flow/kmb_top/,setup.tcl clock.tcl) $(TOP_HOOKS)
 $(eval $(call top_stamp,clock,$(TOP_BUILD)/place.odb $(TOP_CLOCK) $(TOP_SDC) $(TOP_CORNER_VIEWS),$(TOP_FLOW_ENV) $(PNR)))
 
 clock-top: $(TOP_BUILD)/clock.odb \
@@ -97,7 +98,7 @@ $(TOP_BUILD)/clock.odb: $(TOP_STAMPS)/clock.sum
 # Routing, repair on extracted wires and fill
 # ----------------------------------------------------------------------
 
-TOP_ROUTE := $(addprefix flow/kmb_top/,setup.tcl route.tcl)
+TOP_ROUTE := $(addprefix flow/kmb_top/,setup.tcl route.tcl) $(TOP_HOOKS)
 $(eval $(call top_stamp,route,$(TOP_BUILD)/clock.odb $(TOP_ROUTE) $(TOP_SDC) $(TOP_CORNER_VIEWS),$(TOP_FLOW_ENV) $(PNR)))
 
 route-top: $(TOP_BUILD)/route.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/route_grid.png \

@@ -106,3 +106,15 @@ proc set_wire_models {} {
 }
 
 set dont_use_cells {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
+
+# ----------------------------------------------------------------------
+# Layout tool steps
+# ----------------------------------------------------------------------
+
+# The clock tree build, the repair on extracted wires and the wiring
+# check use commands of the layout tool. The file that TOP_HOOKS names
+# wraps them as top_clock_trees, top_routed_repair and top_wiring_check,
+# which the clock and route stages need.
+if {[info exists ::env(TOP_HOOKS)]} {
+    source $::env(TOP_HOOKS)
+}
