@@ -22,9 +22,9 @@ stitch_scan_chains 8 2000 scan_in scan_out $build_dir/scan_chains.txt
 # Port buffers
 # ----------------------------------------------------------------------
 
-# Every input gets its own buffer at the pin, so the outside sees one
-# known load and no port drives logic directly.
-buffer_ports -inputs
+# Every port gets its own buffer at the pin, so the outside sees one
+# known load and no port meets logic directly, the scan outputs too.
+buffer_ports -inputs -outputs
 
 # ----------------------------------------------------------------------
 # Timing-driven placement and repair

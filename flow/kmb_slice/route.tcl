@@ -18,6 +18,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin 20
+
+# Rebuffering by the timing repair can leave heavy nets behind it, which
+# sign-off found 72 ps over the 320-ps slew limit, so the slews are
+# repaired again after it.
+repair_design -slew_margin 5
 detailed_placement
 global_route -end_incremental
 
