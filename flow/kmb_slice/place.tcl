@@ -22,9 +22,20 @@ stitch_scan_chains 8 2000 scan_in scan_out $build_dir/scan_chains.txt
 # Port buffers
 # ----------------------------------------------------------------------
 
-# Every port gets its own buffer at the pin, so the outside sees one
-# known load and no port meets logic directly, the scan outputs too.
-buffer_ports -inputs -outputs
+# Every input gets its own buffer at the pin, so the outside sees one
+# known load and no port meets logic directly.
+buffer_ports -inputs
+
+# The pair outputs already leave through the buffers that set their
+# timing against the top. A chain can end on a register that drives its
+# scan output directly, so each scan output gets a buffer of its own.
+foreach port [get_ports {scan_out[*]}] {
+    set name [get_property $port name]
+    set net  [get_nets -of_objects $port]
+    insert_buffer -net [get_property $net name] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name "scan_out_buffer_[string map {[ _ ] {}} $name]" \
+        -net_name "scan_out_net_[string map {[ _ ] {}} $name]"
+}
 
 # ----------------------------------------------------------------------
 # Timing-driven placement and repair
