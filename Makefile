@@ -144,3 +144,10 @@ include flow/gds.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/timing.mk
+
+# ----------------------------------------------------------------------
+# Bump feed points of the top's IR analysis
+# ----------------------------------------------------------------------
+
+signoff/kmb_top_bumps.toml: scripts/bump_sources.py
+	python3 scripts/bump_sources.py --width 1496.448 --height 246.24 $@

@@ -2,7 +2,7 @@
 # kmb_top.toml  Sign-off configuration of the top level
 # ----------------------------------------------------------------------
 
-include = "signoff/kmb_top.limits.toml"
+include = ["signoff/kmb_top.limits.toml", "signoff/kmb_top_bumps.toml"]
 design  = "design.json"
 patience = 3
 
