@@ -10,6 +10,9 @@ SYNTH = gatesyn tools/synth.tcl
 PNR       = laypnr -exit
 TOP_HOOKS = tools/top_hooks.tcl
 
+# Steps of the layout tool's own, sourced by every layout script
+export FLOW_HOOKS = tools/flow_hooks.tcl
+
 # Simulation: $(SIM) -f FILES.f --top TB --seed N
 SIM   = poppy sim
 

@@ -2,6 +2,8 @@
 # top_hooks.tcl  laypnr steps of the top-level layout flow
 # ----------------------------------------------------------------------
 
+source [file join [file dirname [info script]] flow_hooks.tcl]
+
 # Clock trees with no skew limit of their own. Latencies set on register
 # clock pins, such as the slice pins' lag, are built as skew.
 proc top_clock_trees {buffers root} {
