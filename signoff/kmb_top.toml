@@ -76,3 +76,26 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_fe_n"]
 modes  = ["func"]
 reason = "resets are asserted asynchronously at the pins and released through two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage_2"]
+reason = "the synchronized core reset is seen again in clk_fe through a two-stage synchronizer, so s_axis_tready falls on a clk_fe edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.clear_done", "u_ingress.clear_needed", "u_ingress.read_gray", "u_ingress.read_state", "u_ingress.write_gray"]
+reason = "Gray pointers and the flags of the ingress reset handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingress.fifo_entry[*].word"]
+to     = ["u_ingress.head_word"]
+reason = "a FIFO word is read only after the write pointer that covers it has crossed through the synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice_*.scan_in"]
+modes  = ["func"]
+reason = "the slices' scan inputs are held by the tester in functional mode and shift only in shift mode"

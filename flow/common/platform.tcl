@@ -4,6 +4,9 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 
+# Steps that only the team's layout tool has
+if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
+
 # ----------------------------------------------------------------------
 # Physical views
 # ----------------------------------------------------------------------

@@ -30,7 +30,7 @@ file mkdir $report_dir
 report_period "flow target"
 report_checks -path_delay max -group_path_count 30 -format end > $report_dir/$previous_step.ends_b0.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/$previous_step.paths_b0.txt
-report_failing_paths -format tsv -max_count 200 -file $report_dir/$previous_step.failing_b0.tsv
+write_failing_paths $report_dir/$previous_step.failing_b0.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$previous_step.electrical.txt
 
 unset -nocomplain ::env(CORE_PERIOD_PS) ::env(CORE_UNCERTAINTY_PS)

@@ -20,8 +20,7 @@ set bank_lead 50.0
 set bank_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram_*"] -filter "name == clk"]
 set_clock_latency -$bank_lead $bank_clock_pins
 
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -root_buf BUFx16f_ASAP7_75t_L -max_skew 0 -latency_as_skew
+clock_tree_with_offsets {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} BUFx16f_ASAP7_75t_L
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -49,7 +48,7 @@ estimate_parasitics -placement
 
 # The scan enable tree gets new loads from the clock stage, and its slew
 # is held a little inside the library's limit.
-repair_design -case_ports -slew_margin 5
+repair_constant_nets -slew_margin 5
 repair_timing -setup
 
 # Hold is repaired at the slow corner only. The margin covers the fast

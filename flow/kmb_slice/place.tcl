@@ -46,7 +46,7 @@ estimate_parasitics -placement
 
 # scan_en is held by case analysis but reaches every flop, so it is
 # buffered with the other nets.
-repair_design -case_ports
+repair_constant_nets
 repair_timing -setup
 detailed_placement
 

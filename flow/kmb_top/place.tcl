@@ -135,6 +135,20 @@ foreach bterm [$block getBTerms] {
     incr port_buffers
 }
 puts "port buffers: $port_buffers"
+
+# A port buffer or repeater leaves the inner net with the port's own
+# name. A netlist written from the layout then joins that net to the
+# port, which made loops and fighting drivers at sign-off, so the inner
+# nets are renamed.
+set renamed 0
+foreach bterm [$block getBTerms] {
+    set name  [$bterm getName]
+    set inner [$block findNet $name]
+    if {$inner eq "NULL" || $inner eq [$bterm getNet]} continue
+    $inner rename "inner_[string map {[ _ ] {}} $name]"
+    incr renamed
+}
+puts "inner nets renamed: $renamed"
 global_connect
 
 global_placement -timing_driven -incremental -density 0.6
@@ -182,7 +196,7 @@ puts "slice reset cells moved: $moved"
 # ----------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_constant_nets
 detailed_placement
 
 # Repair may not take out the port buffers, which sign-off needs at
