@@ -2,7 +2,7 @@
 # kmb_model.py  Reference model of the Kirkbean-KMB kernel map
 # ----------------------------------------------------------------------
 
-COLUMN_DEPTH = 8
+COLUMN_DEPTH = 4
 TILE_SIZE    = 48
 LINK_DEPTH   = 16
 SLICES       = 8

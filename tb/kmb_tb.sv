@@ -8,7 +8,7 @@ module kmb_tb;
 
   localparam int SLICES       = 8;
   localparam int LINK_DEPTH   = 16;
-  localparam int MEMORY_WORDS = 32768;
+  localparam int MEMORY_WORDS = 65536;
   localparam int MAX_TILES    = 128;
   localparam int MAX_FLAGS    = 64;
   localparam int GRACE        = 10;
@@ -54,6 +54,11 @@ module kmb_tb;
   localparam int DROPPED  = 5;
 
   localparam int ANY_SLICE = 15;
+
+  // ingress flush
+  localparam int FLUSH_IDLE = 0;
+  localparam int FLUSH_FALL = 1;
+  localparam int FLUSH_RISE = 2;
 
   // ----------------------------------------------------------------------
   // Design under test
@@ -198,6 +203,8 @@ module kmb_tb;
   longint last_activity;
   bit     fe_done;
   bit     core_done;
+  bit     programs_go = 1'b0;
+  int     flush_wait;
   bit     flag_set    [MAX_FLAGS];
   event   flag_event;
 
@@ -265,6 +272,14 @@ module kmb_tb;
         tready_watch = 0;
       else if (--tready_watch == 0)
         fail($sformatf("s_axis_tready still high %0d clk_fe edges after rst_core_n", READY_FALL));
+    end
+
+    // The flush after a clk_core reset ends once s_axis_tready has fallen and risen again.
+    if (flush_wait == FLUSH_FALL && (s_axis_tready !== 1'b1 || tready_watch == 0))
+      flush_wait = FLUSH_RISE;
+    else if (flush_wait == FLUSH_RISE && s_axis_tready === 1'b1) begin
+      ingress_flush = 1'b0;
+      flush_wait = FLUSH_IDLE;
     end
   endtask
 
@@ -375,6 +390,7 @@ module kmb_tb;
     stall_run = 0;
     stall_max = 0;
     tready_watch = 0;
+    flush_wait = FLUSH_IDLE;
     for (int b = 0; b < 8; b++)
       event_count[b] = 0;
     for (int f = 0; f < MAX_FLAGS; f++)
@@ -757,7 +773,7 @@ module kmb_tb;
     #(fe_period * phase / 1000.0);
     s_axis_tvalid = 1'b0;
     rst_fe_n = 1'b0;
-    note($sformatf("rst_fe_n low for %0d cycles", width));
+    note($sformatf("rst_fe_n low for %0.3f cycles", width / 1000.0));
     for (int t = 0; t < tile_count; t++)
       if (sent[t] > 0 && status[t] == PENDING) begin
         may_abort[t] = 1'b1;
@@ -765,7 +781,7 @@ module kmb_tb;
         if (sent[t] == 1)
           may_complete[t] = 1'b0;
       end
-    #(fe_period * width);
+    #(fe_period * width / 1000.0);
     rst_fe_n = 1'b1;
   endtask
 
@@ -823,28 +839,21 @@ module kmb_tb;
     @(posedge clk_core);
     #(core_period * phase / 1000.0);
     rst_core_n = 1'b0;
-    note($sformatf("rst_core_n low for %0d cycles", width));
+    note($sformatf("rst_core_n low for %0.3f cycles", width / 1000.0));
     tready_watch = READY_FALL + 1;
     core_in_reset = 1'b1;
     core_epoch++;
     reach_end = cycle + RESET_REACH;
     grace_end = cycle + watchdog;
     ingress_flush = 1'b1;
+    flush_wait = FLUSH_IDLE;
     grace_open = 1'b1;
-    #(core_period * width);
+    #(core_period * width / 1000.0);
     rst_core_n = 1'b1;
     core_in_reset = 1'b0;
     grace_end = cycle + GRACE;
     reset_access = 1'b1;
-    fork
-      begin
-        while (s_axis_tready === 1'b1 && tready_watch > 0)
-          @(posedge clk_fe);
-        while (s_axis_tready !== 1'b1)
-          @(posedge clk_fe);
-        ingress_flush = 1'b0;
-      end
-    join_none
+    flush_wait = FLUSH_FALL;
   endtask
 
   task automatic core_program();
@@ -895,6 +904,17 @@ module kmb_tb;
     end
     core_done = 1'b1;
   endtask
+
+  // both programs, side by side
+  initial begin
+    wait (programs_go);
+    fe_program();
+  end
+
+  initial begin
+    wait (programs_go);
+    core_program();
+  end
 
   // ----------------------------------------------------------------------
   // End of run
@@ -983,10 +1003,8 @@ module kmb_tb;
     while (s_axis_tready !== 1'b1)
       @(negedge clk_fe);
 
-    fork
-      fe_program();
-      core_program();
-    join
+    programs_go = 1'b1;
+    wait (fe_done && core_done);
     wait_settled(tile_count, 100);
     finish_run();
   end
