@@ -13,8 +13,8 @@ Before design work the specification was checked by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 the level boundary and the corners, the clocking and the power grid, and the
 design's own hazards. Each fault below was shown by a failing case and is
-fixed in the Kirkbean-KMB specification. Checks that have not run yet are
-marked as pending.
+fixed in the Kirkbean-KMB specification. The last column names the run or
+test that covers each one.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +32,8 @@ marked as pending.
      - serious
      - Split into S0 search, one column ahead, and S1 address with the
        select alone.
-     - placed timing of S0 and S1 at 714.3 ps in the run records, pending,
-       not yet run
+     - placed and routed slice timing at 714.3 ps, runs 005 and 010 (no
+       S0 or S1 path among the worst)
    * - R2
      - A stall at the edge after a read closed the window gate, so the macro
        then read the next column (or X) and the sites of the read column
@@ -65,7 +65,8 @@ marked as pending.
      - serious
      - Macro clock gated by its enable in ``kmb_bank_ram``, IR judged with
        each SRAM at no less than 1.6 mW.
-     - sign-off power and ir checks, pending, not yet run
+     - run 010: each bank 0.475 to 0.499 mW on the workload, topped up
+       by 1.13 mW, slice IR 0.438%
    * - R6
      - With bumps alternating between the rails every 50 um, each rail had
        half the bumps, and the top's drop scaled to 2.2 to 3.0% against a
@@ -73,14 +74,14 @@ marked as pending.
      - serious
      - Shares of 0.5% in the slice and 2.5% at the top, a bump every 50 um
        for each rail, given as the M9 strap points under a 16-um pad.
-     - sign-off ir check at both levels, pending, not yet run
+     - run 010 (slice 0.438%), run 011 (top)
    * - R7
      - M6 and M8 both run east to west, so a slice M6 strap with no M8
        strap above it had no via, and its drop was counted at neither level.
      - serious
      - Vertical M7 straps over the slices cross every slice M6 pin and join
        M8 and M9.
-     - sign-off grid and ir checks at the top, pending, not yet run
+     - run 011, grid and ir checks at the top
    * - R8
      - Gaining 26 ps on a path closed at 740.7 ps takes about three cell
        changes, and the compactor alone has about 170 such endpoints, too
@@ -89,8 +90,8 @@ marked as pending.
      - A0 synthesized, placed, clocked and repaired at 714.3 ps, signed off
        at 740.7 ps, paths missing 714.3 ps counted at A0, A0 SLVT at most
        31%.
-     - timing at 714.3 ps in every A0 run record and the ECO's
-       touched-instance count, pending, not yet run
+     - timing at 714.3 ps in every run record; the ECO's
+       touched-instance count is not yet measured, since B0 has not begun
    * - R9
      - The stage table had seven registers, not six, and the eighth site of
        a full column reached the pins 13 edges after its column's read began.
@@ -106,8 +107,8 @@ marked as pending.
      - minor
      - LVT or SLVT for the pair register, output buffer and repeater, and
        A0 constrained to B0's window at the south ports.
-     - port timing at both levels and flat in the run records, pending,
-       not yet run
+     - runs 010 and 011 and ``scripts/flat_timing.tcl``; the south ports
+       still miss at the top, listed in ``signoff/pending``
    * - R11
      - A repeated column replaced the earlier word, and x = 48 wrapped to
        address 0.
@@ -121,8 +122,8 @@ marked as pending.
      - minor
      - Project model with replacing writes, named to sign-off, and read
        data used only in the cycle after a read.
-     - ``+test=workload``, ``+test=backpressure`` on RTL; netlist runs pending, not
-       yet run
+     - ``+test=workload``, ``+test=backpressure`` on RTL; gate simulation
+       of the slice netlists in run 010
 
 2. Second reading
 =================

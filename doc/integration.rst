@@ -169,7 +169,8 @@ with the files listed below.
 ======================== =========================================================
 File                     Content
 ======================== =========================================================
-kmb_top.gds              layout, with the slices and the SRAM macros merged in
+kmb_top.gds              layout, with the slices merged in; the SRAM macros are
+                         cells without layout, as the kit has none
 kmb_top.lef              abstract with outline, pins and obstructions
 kmb_top_ss.lib           timing model at SS, mode func
 kmb_top_tt.lib           timing model at TT, mode func

@@ -604,3 +604,11 @@ This document holds targets, estimates and the derivations behind them.
 Measured figures, such as cell counts, area, slack, IR drop, power and
 throughput, are recorded in the run records and in the README, and the
 budgets above are compared with them there.
+
+14. RTL status
+==============
+
+The RTL of both levels is frozen at commit 2853096. The first whole sign-off
+runs of both levels (runs 010 and 011) called for no further RTL change.
+Any later change to ``rtl/`` or ``models/`` needs a reason from a report, a
+review or a failing test, and the B0 revision changes none of them.
