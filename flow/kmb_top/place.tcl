@@ -137,15 +137,18 @@ foreach bterm [$block getBTerms] {
 puts "port buffers: $port_buffers"
 
 # A port buffer or repeater leaves the inner net with the port's own
-# name. A netlist written from the layout then joins that net to the
-# port, which made loops and fighting drivers at sign-off, so the inner
-# nets are renamed.
+# name and the port on a new net. A netlist written from the layout joins
+# nets to ports by name, which made loops, fighting drivers and unread
+# inputs at sign-off, so the inner net is renamed and the port's net takes
+# the port's name.
 set renamed 0
 foreach bterm [$block getBTerms] {
     set name  [$bterm getName]
+    set outer [$bterm getNet]
     set inner [$block findNet $name]
-    if {$inner eq "NULL" || $inner eq [$bterm getNet]} continue
-    $inner rename "inner_[string map {[ _ ] {}} $name]"
+    if {$outer eq "NULL" || $inner eq $outer} continue
+    if {$inner ne "NULL"} { $inner rename "inner_[string map {[ _ ] {}} $name]" }
+    $outer rename $name
     incr renamed
 }
 puts "inner nets renamed: $renamed"
