@@ -51,7 +51,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Drivers and loads
 # ----------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The views of the top are written without drivers (KMB_NO_DRIVERS), as
+# each driver would be counted into every arc of the view.
+if {![info exists ::env(KMB_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl

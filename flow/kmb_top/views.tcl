@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------
+# views.tcl  Timing view of the routed top, one corner
+# ----------------------------------------------------------------------
+
+# Run once for each corner (LIB_CORNER), each in a session of its own,
+# with the slice's view of the same corner. With several corners loaded
+# every view gets the slow clock-to-output. The constraints are read
+# without drivers (KMB_NO_DRIVERS), which would otherwise be counted
+# into every arc.
+
+source flow/common/platform.tcl
+set_thread_count 4
+read_liberty $::env(SLICE_CORNER_LIB)
+read_db $::env(TOP_BUILD)/route.odb
+
+set ::clock_tree_built 1
+set func_sdc constraints/kmb_top_func.sdc
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+# The port budgets refer to the mean clock arrival, so the constraints
+# are read again once the wires are extracted.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -library_name kmb_top_[string tolower $lib_corner] $::env(VIEW_LIB)
