@@ -44,7 +44,7 @@ set_timing_derate -late  1.05 -net_delay
 
 # Functional mode holds the scan enable and the test mode low.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode uses the synchronized resets
+# Functional mode lets the synchronized resets act
 set_case_analysis 0 [get_ports test_mode]
 
 # ----------------------------------------------------------------------

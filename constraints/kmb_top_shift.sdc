@@ -35,7 +35,7 @@ set_timing_derate -late  1.05 -net_delay
 # Shift mode holds the scan enable and the test mode high, so every
 # scan register takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
-# Test mode bypasses the reset synchronizers
+# Test mode holds the synchronized resets released
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------
@@ -98,10 +98,10 @@ set_output_delay {*}$core_outside -min 0.0                           $south_outp
 # ----------------------------------------------------------------------
 
 # rst_core_n and rst_fe_n are asynchronous inputs. In test mode the
-# reset synchronizers pass them straight on, so each pin reaches the
-# reset logic of its whole domain. The tester holds them steady during
-# shift and moves them only between patterns, so they are bounded to
-# half the shift period and have no hold check.
+# synchronized resets are held released, so the pins reach only the
+# synchronizers' clear pins. The tester holds them steady during shift
+# and moves them only between patterns, so they are bounded to half the
+# shift period and have no hold check.
 set reset_ports [get_ports {rst_core_n rst_fe_n}]
 set reset_delay [expr {0.5 * $shift_period}]
 

@@ -530,7 +530,8 @@ trees run at 200 MHz.
 10. Scan and clock gating
 =========================
 
-Every register is a scan flop, except the first stages of the synchronizers.
+Every register is a scan flop, except the first stages of the synchronizers
+and the flops with an asynchronous clear.
 The chains follow the rules below.
 
 ========================== ==================================================
@@ -548,7 +549,10 @@ The slice has its scan ports in the RTL, with the outputs tied low until scan
 insertion. The top connects the slice chains and its own to the west pins in
 the order given in the interface specification, section 2. Clock gates are
 ``ICGx1_ASAP7_75t_R`` cells behind ``kmb_clock_gate``, with the test enable
-tied to ``scan_en`` so that every gated clock runs during shift.
+tied to ``scan_en`` so that every gated clock runs during shift. With
+``test_mode`` high, the reset synchronizers hold their resets released, so
+shifting never clears a chain. The reset synchronizers' own flops have an
+asynchronous clear, have no scan twin and stay off the chains.
 
 11. Size and threshold voltage
 ==============================

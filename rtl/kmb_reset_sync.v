@@ -21,7 +21,9 @@ module kmb_reset_sync (
       stage_2 <= stage_1;
     end
 
-  // The pin drives the reset directly in test mode, so ATPG controls it
-  assign reset_out_n = test_mode ? reset_in_n : stage_2;
+  // Test mode holds the reset released, so shifting never clears the
+  // chains. A bypass from the pin was synthesized with the pin still
+  // live in functional mode, where it reached logic past the synchronizer.
+  assign reset_out_n = stage_2 | test_mode;
 
 endmodule
