@@ -612,7 +612,8 @@ budgets above are compared with them there.
 14. RTL status
 ==============
 
-The RTL of both levels is frozen at commit 2853096. The first whole sign-off
-runs of both levels (runs 010 and 011) called for no further RTL change.
-Any later change to ``rtl/`` or ``models/`` needs a reason from a report, a
-review or a failing test, and the B0 revision changes none of them.
+The RTL of both levels is frozen at commit 65f1cc2. The first whole
+sign-off runs of both levels (runs 010 to 012) called for one change, in
+the reset synchronizer's test-mode path (run 011), and no other. Any later
+change to ``rtl/`` or ``models/`` needs a reason from a report, a review or
+a failing test, and the B0 revision changes none of them.
