@@ -98,8 +98,9 @@ test that covers each one.
      - minor
      - Latency counted from the edge at which the macros take a site's
        window address, 5 cycles for one beat and 8 for four.
-     - latency assertions in ``kmb_query`` and ``kmb_compactor`` over all
-       bench runs, ``+test=dense``
+     - latency checks bound into ``kmb_query``, ``kmb_compactor`` and
+       ``kmb_scatter`` (``tests/latency_checks.sv``) over the dense,
+       credits, stall and workload runs (``make latency``)
    * - R10
      - The south budget left out the setup uncertainty: 237 ps at A0 and
        228.6 ps at B0, not 259 and 250 ps, against 240 to 252 ps of RVT

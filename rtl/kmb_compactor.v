@@ -289,25 +289,4 @@ module kmb_compactor (
         end
     end
 
-    // ------------------------------------------------------------------
-    // Checks
-    // ------------------------------------------------------------------
-
-    // Select to pins: a site goes from Q2 to Q3 and from there puts one
-    // beat per cycle into Q4, which reaches the pins at the next edge when
-    // credits are available and no earlier beat waits. With at most four
-    // beats a site therefore reaches the pins at most 8 cycles after its
-    // address edge.
-    assert property (@(posedge clk) disable iff (reset) (!reset && site_take) |=> q3_valid);
-    assert property (@(posedge clk) disable iff (reset) (!reset && q3_valid && !stall) |=> q4_valid);
-    assert property (@(posedge clk) disable iff (reset)
-        (!reset && q4_valid && !stall && (queue_count == 2'd0) && credit_ok) |=> (pair_valid != 8'd0));
-
-    // Credit to use: a credit sampled at the pin is counted at the next edge
-    // and releases a waiting beat at the edge after, 2 cycles in all.
-    assert property (@(posedge clk) disable iff (reset)
-        (!reset && credit_sample && !credit_ok) |=> (credit_count == 5'd1));
-    assert property (@(posedge clk) disable iff (reset)
-        (!reset && credit_ok && (queue_count != 2'd0)) |=> (pair_valid != 8'd0));
-
 endmodule

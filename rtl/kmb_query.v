@@ -503,17 +503,4 @@ module kmb_query #(
         site_buffer <= head_buffer;
     end
 
-    // ------------------------------------------------------------------
-    // Checks
-    // ------------------------------------------------------------------
-
-    // A read always finds its window entry free (design review R2).
-    assert property (@(posedge clk) disable iff (reset) r2_valid |-> !(|(entry_valid & write_pointer)));
-
-    // Address to select: a column read into an empty window enters the
-    // select stage two edges after the macros took its address, unless a
-    // stall or an earlier site holds the select stage.
-    assert property (@(posedge clk) disable iff (reset)
-        (!reset && r2_valid && (entry_valid == 3'b000)) |=> (site_load || stall || (site_valid && !site_take)));
-
 endmodule

@@ -583,10 +583,4 @@ module kmb_scatter #(
         end
     endgenerate
 
-    // ------------------------------------------------------------------
-    // Checks
-    // ------------------------------------------------------------------
-
-    assert property (@(posedge clk) disable iff (reset) port_valid |-> (queue_count != FEED_CREDITS) || pop);
-
 endmodule

@@ -62,7 +62,7 @@ def report_signoff_bench(folder):
         if not name.endswith(".cpp"):
             continue
         with open(os.path.join(objects, name), errors="replace") as source:
-            sites.update(re.findall(r"(kmb_(?:compactor|query|scatter)\.v:\d+): Assertion failed", source.read()))
+            sites.update(re.findall(r"((?:kmb_(?:compactor|query|scatter)\.v|latency_checks\.sv):\d+): Assertion failed", source.read()))
     print(f"sign-off bench: assertion options {' '.join(flags) or 'none given'}, "
           f"{len(sites)} RTL assertion sites compiled in ({' '.join(sorted(sites))})")
 

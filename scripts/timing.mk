@@ -141,7 +141,7 @@ LATENCY_RUNS  ?= dense credits stall workload
 LATENCY_BENCH ?= build/signoff/kmb_slice/bench
 LATENCY_BAD   ?=
 LATENCY_FILES  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-    models/fakeram_256x64.v $(sort $(SLICE_RTL) $(TOP_RTL)) tb/kmb_tb.sv
+    models/fakeram_256x64.v $(sort $(SLICE_RTL) $(TOP_RTL)) tests/latency_checks.sv tb/kmb_tb.sv
 
 latency:
 	@SIM="$(LATENCY_SIM)" ASSERT_MESSAGE="$(LATENCY_ASSERT_MESSAGE)" python3 scripts/latency.py \
