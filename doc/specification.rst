@@ -612,8 +612,10 @@ budgets above are compared with them there.
 14. RTL status
 ==============
 
-The RTL of both levels is frozen at commit 65f1cc2. The first whole
-sign-off runs of both levels (runs 010 to 012) called for one change, in
-the reset synchronizer's test-mode path (run 011), and no other. Any later
-change to ``rtl/`` or ``models/`` needs a reason from a report, a review or
-a failing test, and the B0 revision changes none of them.
+The RTL of both levels is frozen at commit a1acd67. The first whole
+sign-off runs of both levels (runs 010 to 012) called for two changes: the
+reset synchronizer's test-mode path (run 011), and the latency checks,
+which moved from the RTL into checks that the latency run binds into the
+slice (run 012) and which no netlist contains. Any later change to
+``rtl/`` or ``models/`` needs a reason from a report, a review or a failing
+test, and the B0 revision changes none of them.
