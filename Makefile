@@ -152,3 +152,28 @@ include scripts/timing.mk
 signoff/kmb_top_bumps.toml: scripts/bump_sources.py
 	python3 scripts/bump_sources.py --width 1496.448 --height 246.24 $@
 include flow/views.mk
+
+# ----------------------------------------------------------------------
+# Pictures of the README, scaled from the routed layouts' pictures
+# ----------------------------------------------------------------------
+
+doc-images: $(TOP_BUILD)/route_cells.png $(SLICE_BUILD)/route.png
+	convert $(TOP_BUILD)/route_cells.png -resize 1200x doc/images/top_routed.png
+	convert $(SLICE_BUILD)/route.png -resize 420x doc/images/slice_routed.png
+
+# ----------------------------------------------------------------------
+# Whole sign-off of both levels and the project's own checks
+# ----------------------------------------------------------------------
+
+# Each level is signed off on its own routed GDS, the slice first, since
+# the top's levels check reads the slice's run. The own checks run after
+# both, and a failing one does not stop the others.
+.PHONY: signoff own-checks
+signoff: gds-slice gds-top
+	signoff run signoff/kmb_slice.toml -j 8 --out build/signoff/kmb_slice
+	signoff run signoff/kmb_top.toml -j 8 --out build/signoff/kmb_top
+	$(MAKE) -k own-checks
+
+own-checks: scan-slice scan-top xprop timing-checks
+	python3 scripts/check_flow.py kmb_slice $(SLICE_BUILD)
+	python3 scripts/check_flow.py kmb_top $(TOP_BUILD)
