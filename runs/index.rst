@@ -20,9 +20,18 @@ Run     Commit   Level  Stage reached     WNS 714.3    WNS 740.7    TNS   Hold  
 004     888e6a7  top    place, stand-in   +44.3 ps     +65.9 ps     0     +7.8 ps   --        --     stand-in views
 **005** e6b47d0  slice  route, pair grid  +21.3 ps     +25.5 ps     0     +15.9 ps  0         0      21,271 um2, 59%
 **006** 7208230  top    place             +53.1 ps     +52.2 ps     0     +27.4 ps  --        --     81% of die
+**007** 7208230  slice  sign-off          --           +42.8 ps     --    -6.1 ps   0         0      18 of 28 passed
+**008** 1ff2fae  slice  sign-off, phys.   --           +13.1 ps     --    +0.0 ps   0         0      IR 0.234%
+**009** 8e54f1f  top    sign-off, phys.   --           -32.6 ps     --    -40.1 ps  0         --     stopped at DRC
+**010** 323c2ef  slice  sign-off          +22.3 ps     +16.6 ps     0     -3.3 ps   0         0      59.0%, IR 0.438%
+**011** 29ad257  top    sign-off          --           --           --    --        --        --     stopped twice
+**012** 65f1cc2  top    sign-off          -20.0 ps     -1.6 ps      -1.6  -33.8 ps  0         0      81.5% of die, IR 1.54%
 ======= ======== ====== ================= ============ ============ ===== ========= ========= ====== ===============
 
-Run 001 gives the slice at depth 4 and synthesis' own slack estimate. Run 002
+Run 001 gives the slice at depth 4 and synthesis' own slack estimate. From
+run 007 on, the A0 slack and hold are the sign-off command's, at the slow
+corner and at the worst corner, and the 714.3-ps slack is the flow's own
+report on the same layout. Run 002
 used the flow scripts of the working tree before commit cf60355 with the
 plan's depth-8 outline, and run 004 a stand-in abstract and timing view of
 the slice, so neither counts for the delivered design.
