@@ -74,14 +74,14 @@ test that covers each one.
      - serious
      - Shares of 0.5% in the slice and 2.5% at the top, a bump every 50 um
        for each rail, given as the M9 strap points under a 16-um pad.
-     - run 010 (slice 0.438%), run 011 (top)
+     - run 010 (slice 0.438%), run 012 (top 1.539%)
    * - R7
      - M6 and M8 both run east to west, so a slice M6 strap with no M8
        strap above it had no via, and its drop was counted at neither level.
      - serious
      - Vertical M7 straps over the slices cross every slice M6 pin and join
        M8 and M9.
-     - run 011, grid and ir checks at the top
+     - run 012, grid and ir checks at the top
    * - R8
      - Gaining 26 ps on a path closed at 740.7 ps takes about three cell
        changes, and the compactor alone has about 170 such endpoints, too

@@ -201,9 +201,11 @@ counters restart at ``LINK_DEPTH``.
 4. Slice ports
 ==============
 
-The ports of ``kmb_slice`` are listed below. Every slice port is registered
-inside the slice, and every wire between the distributor and a slice is
-registered at both ends.
+The ports of ``kmb_slice`` are listed below. Every slice port but
+``rst_core_n`` is registered inside the slice, and every wire between the
+distributor and a slice is registered at both ends. ``rst_core_n`` comes
+from a register of the top that stands at the slice's reset pin, and the
+slice uses it as its synchronous reset without a register of its own.
 
 ==================== ===== ======= ============================================
 Port                 Dir   Width   Function
