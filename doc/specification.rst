@@ -399,6 +399,14 @@ The two-tier floorplan of the plan, with nine 42-um macros in each tier
 across 208.4 um, also routed and met timing (run 003), but it made the die
 8.1:1.
 
+The routed slice of run 010 is shown below, north at the top. The nine
+bank pairs stand in their grid, with the scatter's logic in the north band
+and the compactor's in the south band.
+
+.. image:: images/slice_routed.png
+   :width: 40%
+   :alt: Routed kmb_slice with its 3 x 3 grid of bank pairs
+
 7.2 Top
 -------
 
