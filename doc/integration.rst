@@ -184,6 +184,11 @@ kmb_top_shift.sdc        constraints of mode shift
 
 The kit has one extraction set, so each level has one SPEF for every corner.
 
+Only ``build/views/a0/`` exists until the B0 revision is built. The two SDC
+files source the port-budget helper of the sign-off command
+(``at_mean_arrival``), so a chip flow without it must replace those lines
+by the clock arrivals that it measures at the builder's port registers.
+
 8. Revisions
 ============
 
