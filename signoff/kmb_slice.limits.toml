@@ -28,3 +28,12 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.150]
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# 58% utilization of the depth-4 slice's banks and cells, with its core ring
+[[goal]]
+figure = "die_area_um2"
+max    = 37500

@@ -66,3 +66,19 @@ output_pct = [0, 65]
 [[goal]]
 figure = "bench_sites_per_cycle"
 min    = 0.98
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# eight slices at 58% utilization, channels of 12 um at most, and the strips
+[[goal]]
+figure = "die_area_um2"
+max    = 377000
+
+# about 6:1, long edges north and south
+[[goal]]
+figure = "aspect_ratio"
+value  = "die_width_um / die_height_um"
+min    = 5.5
+max    = 6.5
