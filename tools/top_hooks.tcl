@@ -6,9 +6,9 @@ source [file join [file dirname [info script]] flow_hooks.tcl]
 
 # Clock trees with no skew limit of their own. Latencies set on register
 # clock pins, such as the slice pins' lag, are built as skew.
-proc top_clock_trees {buffers root} {
+proc top_clock_trees {buffers root args} {
     clock_tree_synthesis -buf_list $buffers -root_buf $root \
-        -max_skew 0 -latency_as_skew -apply_ndr root_only
+        -max_skew 0 -latency_as_skew -apply_ndr root_only {*}$args
 }
 
 # Repair on extracted wires. Changed nets are routed again, and a round
