@@ -290,6 +290,39 @@ beats, which leave at edges 5 to 8, so the longest latency is 8 cycles
 against a limit of 8. A credit sampled at the pin is added at the next edge
 and can release a beat at the edge after that, 2 cycles against a limit of 3.
 
+A site's latency starts inside the slice, so the latency check of the top
+measures both figures between pins, as listed below. A site is timed from
+the edge at which the bank macros take its column's address, seen at the
+macros' pins, to the edge that puts its last beat on the pins of
+``pair<s>``. One cycle is taken off for every beat of another site that the
+pair pins carry in between. For a site that meets no beat of an earlier site
+this is the latency of the interface specification. For any other site it
+leaves out the time spent behind earlier sites, which that specification does
+not bound. A site is not measured if its slice held no credit at any edge in
+between. The check counts the sites of a column from the valid slots of the
+centre column in the read data, and finds the end of a site at the pair pins
+from a partial beat or from a kernel offset that does not rise.
+
+A credit is timed from the edge that samples ``pair<s>_credit`` to the edge
+that puts the next beat on the pair pins. It is measured only if it finds the
+slice without credit and a beat in the output queue. The check counts the
+slice's credits from its pair pins, as the interface specification gives
+them in section 4.4.
+
+============== ============================== =============================== ========= ===========
+Latency        Start                          End                             Checked   Required
+============== ============================== =============================== ========= ===========
+Site to pairs  macros take the column's       last beat of the site on the    4 + beats 8
+               address                        pair pins, less the beats of
+                                              other sites
+Credit to use  ``pair<s>_credit`` sampled     next beat on the pair pins      2         3
+============== ============================== =============================== ========= ===========
+
+Each checked limit is the figure derived above, which is never above the
+requirement. The check fails at that figure rather than at the requirement
+because no run has a site of four beats that meets an empty pipeline, so a
+stage made one cycle late would still pass every run at 8 cycles.
+
 A slice retires one site per cycle while every site has at most eight active
 neighbours and credits return at once. The testbench measures this as sites
 retired over the cycles from each tile's first pair beat to its last, summed

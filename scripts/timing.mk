@@ -134,16 +134,23 @@ flat-timing-b0:
 # Latency
 # ----------------------------------------------------------------------
 
-# The runs that load the pair ports and their credits. LATENCY_BAD=1 runs
-# the first on a copy of the RTL whose pair outputs are one register late,
-# and an assertion must fail.
-LATENCY_RUNS  ?= dense credits stall workload
-LATENCY_BENCH ?= build/signoff/kmb_slice/bench
-LATENCY_BAD   ?=
-LATENCY_FILES  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-    models/fakeram_256x64.v $(sort $(SLICE_RTL) $(TOP_RTL)) tests/latency_checks.sv tb/kmb_tb.sv
+# The runs that load the pair ports, and those of them that withhold
+# credits, in which the top's check must see credits used. LATENCY_BAD=1
+# runs the first run on a copy of the RTL whose pair outputs are one
+# register late, and LATENCY_BAD=late_credit runs the first credit run on
+# a copy patched with tests/cases/late_credit.patch. Each must fail.
+LATENCY_RUNS        ?= dense credits stall workload backpressure
+LATENCY_CREDIT_RUNS ?= credits stall backpressure
+LATENCY_BENCH       ?= build/signoff/kmb_slice/bench
+LATENCY_BAD         ?=
+LATENCY_BAD_CASE     = $(if $(filter 1,$(LATENCY_BAD)),pairs,$(LATENCY_BAD))
+LATENCY_BAD_RUN      = $(firstword $(if $(filter pairs,$(LATENCY_BAD_CASE)),$(LATENCY_RUNS),$(LATENCY_CREDIT_RUNS)))
+LATENCY_FILES        = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    models/fakeram_256x64.v $(sort $(SLICE_RTL) $(TOP_RTL)) tests/latency_checks.sv \
+    tests/top_latency_checks.sv tb/kmb_tb.sv
 
 latency:
 	@SIM="$(LATENCY_SIM)" ASSERT_MESSAGE="$(LATENCY_ASSERT_MESSAGE)" python3 scripts/latency.py \
-	    --runs $(LATENCY_RUNS) --files $(LATENCY_FILES) --work $(TIMING_BUILD)/latency \
-	    --signoff-bench $(LATENCY_BENCH) $(if $(LATENCY_BAD),--bad)
+	    --runs $(LATENCY_RUNS) --credit-runs $(LATENCY_CREDIT_RUNS) --files $(LATENCY_FILES) \
+	    --work $(TIMING_BUILD)/latency --signoff-bench $(LATENCY_BENCH) \
+	    $(if $(LATENCY_BAD),--bad $(LATENCY_BAD_CASE) --bad-run $(LATENCY_BAD_RUN))
