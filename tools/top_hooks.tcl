@@ -20,6 +20,14 @@ proc top_routed_repair {rules drc_report} {
         -route_args [list -output_drc $drc_report]
 }
 
+# Evens out the routed clock trees, judged by the worst slack, and
+# routes and extracts the changed nets again.
+proc top_clock_repair {rules drc_report} {
+    repair_clock_tree -judge_by worst_slack -rounds 2 \
+        -extract_args [list -ext_model_file $rules] \
+        -route_args [list -output_drc $drc_report]
+}
+
 proc top_wiring_check {} {
     check_wiring
 }
