@@ -152,6 +152,7 @@ include scripts/timing.mk
 signoff/kmb_top_bumps.toml: scripts/bump_sources.py
 	python3 scripts/bump_sources.py --width 1496.448 --height 246.24 $@
 include flow/views.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------
 # Pictures of the README, scaled from the routed layouts' pictures
