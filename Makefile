@@ -117,6 +117,7 @@ $(SLICE_BUILD)/views/kmb_slice_%.lib: $(SLICE_BUILD)/route.odb flow/kmb_slice/vi
 	    $(PNR) flow/kmb_slice/views.tcl > $(LOGS)/views_$*.log 2>&1
 
 $(SLICE_LEF): $(SLICE_BUILD)/views/kmb_slice_SS.lib
+$(SLICE_BUILD)/views/kmb_slice_%_insertion.tcl: $(SLICE_BUILD)/views/kmb_slice_%.lib ;
 
 $(SLICE_BUILD)/final.def: $(SLICE_BUILD)/route.odb
 	cp $(SLICE_BUILD)/route.def $@

@@ -81,21 +81,22 @@ set_input_delay  {*}$outside -min 0.0          [get_ports rst_core_n]
 # Pairs and credit, south
 # ----------------------------------------------------------------------
 
-# The top's south window at B0 is 35% of 714.3 ps less 21.4 ps of
-# uncertainty (228.6 ps). The top keeps 50 ps of it for about 8 um of
-# wire, one repeater (38 ps at the top's first routing) and the derate
-# of the slice's insertion, and the slice gets the rest from the mean
-# clock arrival to its pin. The delays follow the period, so A0 leaves exactly
-# B0's window and the ECO needs no change on these paths.
-set south_window  178.6
+# The slice owns 175 ps of the top's south window, counted from its mean
+# clock arrival. Its pair outputs must hold 20 ps past the edge, and its
+# credit input may change 20 ps before it. The rest of the window pays
+# for the top's repeater, the derates on the top's clock trunk and the
+# offset between slice and top registers. The specification derives the
+# numbers and the miss that they leave.
+set south_window  175.0
+set south_hold    20.0
 set south_delay   [expr {$core_period - $core_uncertainty - $south_window}]
 set south_inputs  [get_ports pair_credit]
 set south_outputs [get_ports {pair_valid[*] pair_kernel[*] pair_in_row[*] pair_out_row[*]}]
 
-set_input_delay  {*}$outside -max $south_delay $south_inputs
-set_input_delay  {*}$outside -min 0.0          $south_inputs
-set_output_delay {*}$outside -max $south_delay $south_outputs
-set_output_delay {*}$outside -min 0.0          $south_outputs
+set_input_delay  {*}$outside -max $south_delay     $south_inputs
+set_input_delay  {*}$outside -min -$south_hold     $south_inputs
+set_output_delay {*}$outside -max $south_delay     $south_outputs
+set_output_delay {*}$outside -min -$south_hold     $south_outputs
 
 # ----------------------------------------------------------------------
 # Scan, north-west

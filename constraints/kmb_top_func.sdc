@@ -58,6 +58,10 @@ if {![info exists ::env(KMB_NO_DRIVERS)]} {
 }
 set_load 4.0 [all_outputs]
 
+# The output ports carry no slew limit of their own, so the cells'
+# 320-ps limit is set on the whole design.
+set_max_transition 320.0 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set fe_outside   [at_mean_arrival clk_fe]

@@ -10,9 +10,14 @@ read_db $build_dir/$previous_step.odb
 
 # Behind a built tree the port budgets refer to the mean clock arrival,
 # which the constraints look up when clock_tree_built is set.
-read_sdc $::env(SDC_FILE)
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
+if {[info exists ::slice_scenes] && $::slice_scenes} {
+    source flow/common/scenes.tcl
+    read_slice_scenes
+} else {
+    read_sdc $::env(SDC_FILE)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 source $platform/setRC.tcl
 set_flow_dont_use

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 set previous_step place
+set slice_scenes  1
 source flow/common/open.tcl
 
 estimate_parasitics -placement
@@ -11,17 +12,21 @@ estimate_parasitics -placement
 # Clock tree
 # ----------------------------------------------------------------------
 
-# The bank clocks lead the registers by about 50 ps. This pays for the
+# The bank clocks lead the registers by 40 to 60 ps. This pays for the
 # banks' 50 ps of input hold with few delay cells, and the read path
 # gains the same time. The tree builds the latency given on the bank
 # clock pins as skew and then removes it. With -max_skew 0 it adds no
-# other skew, and timing repair leaves the tree alone.
-set bank_lead 50.0
+# other skew, and timing repair leaves the tree alone. It realizes about
+# 8 ps less than it is asked for, so 58 ps gives 46 to 59 ps at SS.
+set bank_lead 58.0
 set bank_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram_*"] -filter "name == clk"]
 set_clock_latency -$bank_lead $bank_clock_pins
 
-clock_tree_with_offsets {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} BUFx16f_ASAP7_75t_L
-set_propagated_clock [all_clocks]
+# SLVT buffers keep the insertion, and with it the derates that the
+# top's south window pays, low.
+clock_tree_with_offsets {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} BUFx16f_ASAP7_75t_SL
+set ::clock_tree_built 1
+propagate_slice_clocks
 estimate_parasitics -placement
 
 # Mean of the early and late rising arrivals
@@ -41,9 +46,7 @@ puts [format "clock: registers %.1f ps, banks %.1f ps" [mean_arrival $register_c
 
 # Port budgets now count from the mean arrival, so the constraints are
 # read again.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_slice_modes_again
 estimate_parasitics -placement
 
 # The scan enable tree gets new loads from the clock stage, and its slew
@@ -51,10 +54,9 @@ estimate_parasitics -placement
 repair_constant_nets -slew_margin 5
 repair_timing -setup
 
-# Hold is repaired at the slow corner only. The margin covers the fast
-# corner, where the banks' enable pins missed by 6 ps with a 5-ps margin,
-# and flat timing at the top, which reads a few ps worse.
-repair_timing -hold -hold_margin 20
+# Hold is repaired in both modes at both corners. The margin covers flat
+# timing at the top, which reads a few ps worse than the slice alone.
+repair_slice_hold
 detailed_placement
 check_placement
 

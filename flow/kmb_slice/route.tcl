@@ -4,6 +4,7 @@
 
 set previous_step clock
 set ::clock_tree_built 1
+set slice_scenes 1
 source flow/common/open.tcl
 
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -17,12 +18,11 @@ estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 20
+repair_slice_hold
 
-# Rebuffering by the timing repair can leave heavy nets behind it, which
-# sign-off found 72 ps over the 320-ps slew limit, so the slews are
-# repaired again after it.
-repair_design -slew_margin 5
+# Rebuffering and hold repair leave heavy nets behind them, the scan
+# enable among them, so slews are repaired again on every net.
+repair_constant_nets -slew_margin 10
 detailed_placement
 global_route -end_incremental
 

@@ -16,6 +16,17 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set view_dir $build_dir/views
 file mkdir $view_dir
 write_timing_model -library_name kmb_slice_$lib_corner $view_dir/kmb_slice_$lib_corner.lib
+# Mean clock arrival at the registers, against which the top balances
+# its own registers
+set sum 0.0
+set register_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+foreach pin $register_pins {
+    set sum [expr {$sum + [get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]}]
+}
+set handle [open $view_dir/kmb_slice_${lib_corner}_insertion.tcl w]
+puts $handle [format "set slice_insertion(%s) %.1f" $lib_corner [expr {$sum / 2 / [llength $register_pins]}]]
+close $handle
+
 if {$lib_corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/kmb_slice.lef
     write_verilog $view_dir/kmb_slice.v

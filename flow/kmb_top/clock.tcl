@@ -23,27 +23,71 @@ estimate_parasitics -placement
 # from the top's registers and rely on that.
 #
 # The tree builder balances the top's registers against the view's
-# latest internal path (max_clock_tree_path), which lies about 50 ps
-# above the mean slice register arrival that the budgets assume. The
-# slice pins are asked to lag by that much, built as skew, and the
-# routed stage evens out what routing adds.
-set slice_lag 50.0
+# clock paths, which do not follow the slice's mean register arrival
+# that the budgets assume. The slice pins are given a lag, built as
+# skew, and the lag is corrected below from the measured offset.
+set slice_lag 10.0
 set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == kmb_slice"] -filter "name == clk_core"]
 set_clock_latency $slice_lag $slice_clock_pins
 
 # The leaf nets into the slice clock pins go without the double-spacing
 # rule, which overflowed the one free row above the slice edge there.
+# The slice pins and the top's registers must stay in step at both
+# corners. A trunk of BUFx16f and BUFx24 150 um apart reached the slice
+# pins 40 ps sooner at SS, but its wire delay does not scale with the
+# corner as the top registers' buffers do, and at FF the slice registers
+# then came 21 ps after the top's, which the south ports' hold could not
+# carry. The tree keeps the smaller buffers at the stock spacing.
 top_clock_trees {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} BUFx16f_ASAP7_75t_SL
 
 set ::clock_tree_built 1
 read_modes_again
 estimate_parasitics -placement
+
+# How far the slice registers (pin and the slice's own mean insertion)
+# lie behind the top's registers, at each corner
+set view_dir [file dirname $::env(SLICE_LIB)]
+foreach corner {SS FF} { source $view_dir/kmb_slice_${corner}_insertion.tcl }
+
+proc clock_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    regexp {\(clk_core \^\) r (\S+):(\S+)} $text -> early late
+    expr {($early + $late) / 2}
+}
+
+proc slice_register_offset {pins scene corner} {
+    global slice_insertion
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [clock_arrival $pin $scene]}] }
+    expr {$sum / [llength $pins] + $slice_insertion($corner) - [mean_clock_arrival clk_core $scene]}
+}
+
+# The tree builder balances against the view's own clock paths, which
+# do not follow the slice's mean insertion, so the tree is built again
+# with the lag corrected by the mean offset of both corners, up to three
+# times.
+for {set round 0} {$round < 3} {incr round} {
+    set offset_slow [slice_register_offset $slice_clock_pins func_slow SS]
+    set offset_fast [slice_register_offset $slice_clock_pins func_fast FF]
+    puts [format "slice lag %.1f ps: slice registers after the top's by %.1f ps at SS, %.1f ps at FF" \
+        $slice_lag $offset_slow $offset_fast]
+    set correction [expr {($offset_slow + $offset_fast) / 2}]
+    if {abs($correction) <= 3.0} break
+    set slice_lag [expr {$slice_lag - $correction}]
+    set_clock_latency $slice_lag $slice_clock_pins
+    top_clock_trees {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} BUFx16f_ASAP7_75t_SL
+    read_modes_again
+    estimate_parasitics -placement
+}
 report_clock_latency -include_internal_latency > $build_dir/reports/clock_latency.txt
 
 # ----------------------------------------------------------------------
 # Repair behind the tree
 # ----------------------------------------------------------------------
 
+# Nets held by case analysis, such as scan_en and test_mode, keep all
+# their loads in every other repair, so their slews come first.
+repair_constant_nets -slew_margin 10
 repair_timing -setup -skip_buffer_removal
 
 # The fast scenes time the slice by its FF view. Hold inside the slice

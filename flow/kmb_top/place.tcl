@@ -42,7 +42,7 @@ proc port_centre {bterm} {
 # The links to the engines carry exactly one repeater per pin, so each
 # is placed by hand under its pin, fixed, and kept from repair. The
 # rows nearest the middle of the strip are tried first.
-set repeater_master [$db findMaster BUFx4_ASAP7_75t_L]
+set repeater_master [$db findMaster BUFx4_ASAP7_75t_SL]
 set repeater_sites  [expr {[$repeater_master getWidth] / [dbu 0.054]}]
 set site_width      [dbu 0.054]
 
@@ -206,6 +206,20 @@ detailed_placement
 # every switching port.
 estimate_parasitics -placement
 repair_timing -setup -skip_buffer_removal
+
+# The slew repair takes the port buffers off the reset inputs, whose
+# loads are the synchronizers' asynchronous pins. Each input that meets
+# logic again gets its buffer back, kept from later repair.
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_property $port name]
+    if {$name in {clk_core clk_fe}} continue
+    set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} continue
+    set buffer [insert_buffer -net [get_property [get_nets -of_objects $port] name] -buffer_cell BUFx4_ASAP7_75t_R \
+        -buffer_name "port_[string map {[ _ ] {}} $name]" -net_name "inner_[string map {[ _ ] {}} $name]"]
+    set_dont_touch $buffer
+    puts "port buffer restored: $name"
+}
 detailed_placement
 check_placement -verbose
 

@@ -31,18 +31,17 @@ proc driver_cell {pin} {
 }
 
 # Every slice clock pin has a leaf buffer of its own. Each leaf takes
-# the size and threshold voltage that bring its pin nearest the mean of
-# the slice pins at both corners, a fast-corner ps counting 1.5 times,
+# the size and threshold voltage that bring the slice's registers (the
+# pin and the slice's own mean insertion) nearest the mean arrival at the
+# top's registers at both corners, a fast-corner ps counting 1.5 times,
 # since the fast corner moves by about two thirds as much.
+set view_dir [file dirname $::env(SLICE_LIB)]
+foreach corner {SS FF} { source $view_dir/kmb_slice_${corner}_insertion.tcl }
+
 proc even_slice_clocks {pins sizes} {
-    set sum_slow 0.0
-    set sum_fast 0.0
-    foreach pin $pins {
-        set sum_slow [expr {$sum_slow + [clock_arrival $pin func_slow]}]
-        set sum_fast [expr {$sum_fast + [clock_arrival $pin func_fast]}]
-    }
-    set mean_slow [expr {$sum_slow / [llength $pins]}]
-    set mean_fast [expr {$sum_fast / [llength $pins]}]
+    global slice_insertion
+    set mean_slow [expr {[mean_clock_arrival clk_core func_slow] - $slice_insertion(SS)}]
+    set mean_fast [expr {[mean_clock_arrival clk_core func_fast] - $slice_insertion(FF)}]
     foreach pin $pins {
         set leaf [driver_cell $pin]
         set masters {}
@@ -69,14 +68,29 @@ proc even_slice_clocks {pins sizes} {
 # voltage only, which leaves the routes as they are. It takes the one
 # that leaves the most of the worst slack into and out of its slice, at
 # any corner and in either mode.
+# Each corner's scene is named, since a search without one takes the
+# mode's first scene alone.
+set timing_scenes {func_slow func_fast}
+
 proc slice_slack {slice} {
+    global timing_scenes
     set inputs [get_pins -of_objects $slice -filter "direction == input"]
     set worst {}
     foreach delay {max min} {
         foreach ends [list [list -from $slice] [list -to $inputs]] {
-            set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$ends]
+            set paths [find_timing_paths -scenes $timing_scenes -path_delay $delay -group_path_count 1 -sort_by_slack {*}$ends]
             if {[llength $paths]} { lappend worst [get_property [lindex $paths 0] slack] }
         }
+    }
+    tcl::mathfunc::min {*}$worst
+}
+
+proc pin_slack {pin} {
+    global timing_scenes
+    set worst {}
+    foreach delay {max min} {
+        set paths [find_timing_paths -scenes $timing_scenes -path_delay $delay -through $pin -group_path_count 1 -sort_by_slack]
+        if {[llength $paths]} { lappend worst [get_property [lindex $paths 0] slack] }
     }
     tcl::mathfunc::min {*}$worst
 }
@@ -112,10 +126,10 @@ proc balance_repeaters {} {
         regsub {_(R|L|SL)$} $start {} stem
         unset_dont_touch $cell
         set best $start
-        set best_slack [expr {min([get_property $pin slack_max], [get_property $pin slack_min])}]
+        set best_slack [pin_slack $pin]
         foreach vt {R L SL} {
             replace_cell $cell ${stem}_$vt
-            set slack [expr {min([get_property $pin slack_max], [get_property $pin slack_min])}]
+            set slack [pin_slack $pin]
             if {$slack > $best_slack + 0.5} {
                 set best ${stem}_$vt
                 set best_slack $slack
@@ -137,12 +151,19 @@ file delete $build_dir/reports/route_congestion.rpt
 global_route -congestion_report_file $build_dir/reports/route_congestion.rpt
 estimate_parasitics -global_routing
 
+# The port budgets refer to the mean clock arrival, which the wires just
+# estimated move, so both modes are read again.
+read_modes_again
+estimate_parasitics -global_routing
+
+# Slews first, so that timing repair sees the buffers of held nets
 global_route -start_incremental
+repair_constant_nets -slew_margin 10
 repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 
 # Leaves may change size here, since the detailed route is still to come.
-even_slice_clocks $slice_clock_pins {BUFx4 BUFx8 BUFx12f}
+even_slice_clocks $slice_clock_pins {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
 detailed_placement
 global_route -end_incremental
 
@@ -166,6 +187,8 @@ if {[check_antennas -report_file $build_dir/reports/route_antennas.txt] > 0} {
 top_routed_repair $platform/rcx_patterns.rules $build_dir/reports/route_drc.rpt
 
 # Slice clock leaves and pair repeaters
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_modes_again
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 trim_slice_clocks $slice_clock_pins
 balance_repeaters

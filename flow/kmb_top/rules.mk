@@ -8,7 +8,7 @@ TOP_LOGS   := $(TOP_BUILD)/logs
 TOP_RTL    ?= $(addprefix rtl/,kmb_top.v kmb_ingress.v kmb_config.v kmb_distributor.v \
                 kmb_events.v kmb_sync.v kmb_reset_sync.v kmb_clock_gate.v kmb_slice.v)
 TOP_SDC    := constraints/kmb_top_func.sdc constraints/kmb_top_shift.sdc
-TOP_VIEWS   = $(SLICE_LEF) $(SLICE_LIB)
+TOP_VIEWS   = $(SLICE_LEF) $(SLICE_LIB) $(foreach corner,SS FF,$(dir $(SLICE_LIB))kmb_slice_$(corner)_insertion.tcl)
 SLICE_FAST_LIB ?= $(SLICE_BUILD)/views/kmb_slice_FF.lib
 TOP_CORNER_VIEWS = $(TOP_VIEWS) $(SLICE_FAST_LIB)
 
