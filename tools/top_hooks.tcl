@@ -17,14 +17,7 @@ proc top_routed_repair {rules drc_report} {
     repair_routed_timing -rounds 2 -hold_margin 5 \
         -extract_args [list -ext_model_file $rules] \
         -repair_args {-skip_buffer_removal} \
-        -route_args [list -output_drc $drc_report]
-}
-
-# Evens out the routed clock trees, judged by the worst slack, and
-# routes and extracts the changed nets again.
-proc top_clock_repair {rules drc_report} {
-    repair_clock_tree -judge_by worst_slack -rounds 2 \
-        -extract_args [list -ext_model_file $rules] \
+        -design_args {-case_ports -slew_margin 10} \
         -route_args [list -output_drc $drc_report]
 }
 
