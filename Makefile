@@ -167,15 +167,25 @@ doc-images: $(TOP_BUILD)/route_cells.png $(SLICE_BUILD)/route.png
 # Whole sign-off of both levels and the project's own checks
 # ----------------------------------------------------------------------
 
-# Each level is signed off on its own routed GDS, the slice first, since
-# the top's levels check reads the slice's run. The own checks run after
-# both, and a failing one does not stop the others.
+# Each level and revision is signed off on its own routed GDS, the slice
+# first, since the top's levels check reads the slice's run, and A0 ahead
+# of B0, whose layouts are ECO rounds on A0's. A level that fails does not
+# stop the others, and the target fails at the end if one did. A release
+# run gives SIGNOFF_ARGS="--release --record".
+SIGNOFF_ARGS ?=
+signoff_run   = signoff run signoff/$(1).toml -j 8 --out build/signoff/$(1) $(SIGNOFF_ARGS)
+
 .PHONY: signoff own-checks
 signoff: gds-slice gds-top
-	signoff run signoff/kmb_slice.toml -j 8 --out build/signoff/kmb_slice
-	signoff run signoff/kmb_top.toml -j 8 --out build/signoff/kmb_top
-	$(MAKE) -k own-checks
+	@status=0; \
+	$(call signoff_run,kmb_slice) || status=1; \
+	$(call signoff_run,kmb_top) || status=1; \
+	$(MAKE) --no-print-directory eco-gds || status=1; \
+	$(call signoff_run,kmb_slice_b0) || status=1; \
+	$(call signoff_run,kmb_top_b0) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
 
-own-checks: scan-slice scan-top xprop timing-checks
+own-checks: scan-slice scan-top xprop timing-checks flat-timing-b0 eco-check eco-equiv views
 	python3 scripts/check_flow.py kmb_slice $(SLICE_BUILD)
 	python3 scripts/check_flow.py kmb_top $(TOP_BUILD)

@@ -42,12 +42,12 @@ modes      = ["shift"]
 input_pct  = [0, 20]
 output_pct = [0, 20]
 
-# Pairs and credit: the slice owns 175 ps of the south window and holds
-# its pins 20 ps past the clock edge
+# Pairs and credit: the slice owns 175 ps of the south window, and its
+# pair outputs hold 20 ps past the clock edge
 [[timing.port]]
 name      = "pair*"
 modes     = ["func"]
-input_ns  = [-0.020, 0.5434]
+input_ns  = [0, 0.5434]
 output_ns = [-0.020, 0.5434]
 
 # Feed, events and scan, registered at both ends by the top

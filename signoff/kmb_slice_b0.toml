@@ -46,13 +46,13 @@ modes      = ["shift"]
 input_pct  = [0, 20]
 output_pct = [0, 20]
 
-# Pairs and credit: the slice owns 175 ps of the south window and holds
-# its pins 20 ps past the clock edge. At B0 the outside keeps
+# Pairs and credit: the slice owns 175 ps of the south window, and its
+# pair outputs hold 20 ps past the clock edge. At B0 the outside keeps
 # 714.3 - 22.3 - 175 = 517 ps.
 [[timing.port]]
 name      = "pair*"
 modes     = ["func"]
-input_ns  = [-0.020, 0.517]
+input_ns  = [0, 0.517]
 output_ns = [-0.020, 0.517]
 
 # Feed, events and scan, registered at both ends by the top
