@@ -16,9 +16,9 @@ estimate_parasitics -placement
 # banks' 50 ps of input hold with few delay cells, and the read path
 # gains the same time. The tree builds the latency given on the bank
 # clock pins as skew and then removes it. With -max_skew 0 it adds no
-# other skew, and timing repair leaves the tree alone. It realizes about
-# 8 ps less than it is asked for, so 58 ps gives 46 to 59 ps at SS.
-set bank_lead 58.0
+# other skew, and timing repair leaves the tree alone. The realized lead
+# spreads over about 16 ps around what is asked for, so 54 ps is asked.
+set bank_lead 54.0
 set bank_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram_*"] -filter "name == clk"]
 set_clock_latency -$bank_lead $bank_clock_pins
 
@@ -48,6 +48,21 @@ puts [format "clock: registers %.1f ps, banks %.1f ps" [mean_arrival $register_c
 # read again.
 read_slice_modes_again
 estimate_parasitics -placement
+
+# The credit input's cells, from the pin to its register, are SLVT and
+# kept from repair. The top's share of the south window is short at SS
+# on this path, and SLVT cells have the least setup and delay there for
+# what they lose at FF.
+set credit_cells {}
+foreach cell [get_fanout -from [get_ports pair_credit] -only_cells] {
+    if {[get_full_name $cell] eq ""} continue
+    set master [get_property $cell ref_name]
+    regsub {^BUFx2_} $master {BUFx4_} master
+    if {[regsub {_ASAP7_75t_(R|L|SL)$} $master {_ASAP7_75t_SL} faster]} { replace_cell $cell $faster }
+    lappend credit_cells $cell
+}
+set_dont_touch $credit_cells
+puts "credit cone: [llength $credit_cells] cells in SLVT: [lmap cell $credit_cells { get_property $cell ref_name }]"
 
 # The scan enable tree gets new loads from the clock stage, and its slew
 # is held a little inside the library's limit.

@@ -20,25 +20,30 @@ estimate_parasitics -placement
 # Each slice clock pin is a sink with the insertion delay of its timing
 # view, so the tree delays the top's own registers by as much and they
 # stay in step with the slice registers. The pair port budgets count
-# from the top's registers and rely on that.
-#
-# The tree builder balances the top's registers against the view's
-# clock paths, which do not follow the slice's mean register arrival
-# that the budgets assume. The slice pins are given a lag, built as
-# skew, and the lag is corrected below from the measured offset.
+# from the top's registers and rely on that. The tree builder balances
+# against the view's clock paths, which do not follow the slice's mean
+# register arrival that the budgets assume, so the slice pins are given
+# a lag, built as skew, and the lag is corrected below from the
+# measured offset.
 set slice_lag 10.0
 set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == kmb_slice"] -filter "name == clk_core"]
 set_clock_latency $slice_lag $slice_clock_pins
 
-# The leaf nets into the slice clock pins go without the double-spacing
-# rule, which overflowed the one free row above the slice edge there.
-# The slice pins and the top's registers must stay in step at both
-# corners. A trunk of BUFx16f and BUFx24 150 um apart reached the slice
-# pins 40 ps sooner at SS, but its wire delay does not scale with the
-# corner as the top registers' buffers do, and at FF the slice registers
-# then came 21 ps after the top's, which the south ports' hold could not
-# carry. The tree keeps the smaller buffers at the stock spacing.
-top_clock_trees {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} BUFx16f_ASAP7_75t_SL
+# The trunk is built by hand from the clk_core pin to one tap above each
+# slice (trunk.tcl), and the tree builder works below the taps, on the
+# clock gates' outputs and on clk_fe. The stock tree reached the slice
+# pins through 12 to 14 buffers that it had placed for the top's
+# registers, and the slice registers then ran 8 to 40 ps before the
+# top's at SS. The leaf nets into the slice clock pins go without the
+# double-spacing rule, which overflowed the one free row above the slice
+# edge there.
+source flow/kmb_top/trunk.tcl
+set tap_nets [build_clock_trunk clk_core 240.0]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set tree_nets [concat $tap_nets [gated_clock_nets] clk_fe]
+top_clock_trees {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} BUFx16f_ASAP7_75t_SL -clk_nets $tree_nets
 
 set ::clock_tree_built 1
 read_modes_again
@@ -62,10 +67,8 @@ proc slice_register_offset {pins scene corner} {
     expr {$sum / [llength $pins] + $slice_insertion($corner) - [mean_clock_arrival clk_core $scene]}
 }
 
-# The tree builder balances against the view's own clock paths, which
-# do not follow the slice's mean insertion, so the tree is built again
-# with the lag corrected by the mean offset of both corners, up to three
-# times.
+# The tree is built again with the lag corrected by the mean offset of
+# both corners, up to three times.
 for {set round 0} {$round < 3} {incr round} {
     set offset_slow [slice_register_offset $slice_clock_pins func_slow SS]
     set offset_fast [slice_register_offset $slice_clock_pins func_fast FF]
@@ -75,7 +78,7 @@ for {set round 0} {$round < 3} {incr round} {
     if {abs($correction) <= 3.0} break
     set slice_lag [expr {$slice_lag - $correction}]
     set_clock_latency $slice_lag $slice_clock_pins
-    top_clock_trees {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} BUFx16f_ASAP7_75t_SL
+    top_clock_trees {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} BUFx16f_ASAP7_75t_SL -clk_nets $tree_nets
     read_modes_again
     estimate_parasitics -placement
 }

@@ -43,7 +43,10 @@ proc port_centre {bterm} {
 # is placed by hand under its pin, fixed, and kept from repair. The
 # rows nearest the middle of the strip are tried first.
 set repeater_master [$db findMaster BUFx4_ASAP7_75t_SL]
-set repeater_sites  [expr {[$repeater_master getWidth] / [dbu 0.054]}]
+
+# The credit inputs have the least setup slack of the south ports, and a
+# stronger repeater takes the port's slow edge sooner.
+set credit_repeater_master [$db findMaster BUFx8_ASAP7_75t_SL]
 set site_width      [dbu 0.054]
 
 set strip_top [[$block getDieArea] yMax]
@@ -75,6 +78,9 @@ foreach inst [$block getInsts] {
 set repeaters {}
 foreach bterm [$block getBTerms] {
     if {![string match "pair*" [$bterm getName]]} continue
+    set master $repeater_master
+    if {[string match "pair*_credit" [$bterm getName]]} { set master $credit_repeater_master }
+    set repeater_sites [expr {[$master getWidth] / $site_width}]
     set box   [$bterm getBBox]
     set first [expr {(([$box xMin] + [$box xMax]) / 2 - $repeater_sites * $site_width / 2) / $site_width}]
     set spot  ""
@@ -90,7 +96,7 @@ foreach bterm [$block getBTerms] {
     lassign $spot y orient
     for {set site $first} {$site < $first + $repeater_sites} {incr site} { set taken($y,$site) 1 }
 
-    set inst [buffer_port $bterm $repeater_master "repeater_[string map {[ _ ] {}} [$bterm getName]]"]
+    set inst [buffer_port $bterm $master "repeater_[string map {[ _ ] {}} [$bterm getName]]"]
     $inst setOrient $orient
     $inst setLocation [expr {$first * $site_width}] $y
     $inst setPlacementStatus FIRM

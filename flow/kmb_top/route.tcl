@@ -32,16 +32,23 @@ proc driver_cell {pin} {
 
 # Every slice clock pin has a leaf buffer of its own. Each leaf takes
 # the size and threshold voltage that bring the slice's registers (the
-# pin and the slice's own mean insertion) nearest the mean arrival at the
-# top's registers at both corners, a fast-corner ps counting 1.5 times,
-# since the fast corner moves by about two thirds as much.
+# pin and the slice's own mean insertion) nearest their aim against the
+# mean arrival at the top's registers at both corners, a fast-corner ps
+# counting 1.5 times, since the fast corner moves by about two thirds as
+# much. The aim is 12 ps after the top's registers at SS and 10 ps before
+# them at FF: the credit inputs need the slices late for setup at SS and
+# early for hold at FF, and the pair outputs, whose slack is larger at
+# both corners, give that much up (specification, 6.3).
 set view_dir [file dirname $::env(SLICE_LIB)]
 foreach corner {SS FF} { source $view_dir/kmb_slice_${corner}_insertion.tcl }
+set slice_aim(SS) 12.0
+set slice_aim(FF) -10.0
 
 proc even_slice_clocks {pins sizes} {
     global slice_insertion
-    set mean_slow [expr {[mean_clock_arrival clk_core func_slow] - $slice_insertion(SS)}]
-    set mean_fast [expr {[mean_clock_arrival clk_core func_fast] - $slice_insertion(FF)}]
+    global slice_aim
+    set mean_slow [expr {[mean_clock_arrival clk_core func_slow] - $slice_insertion(SS) + $slice_aim(SS)}]
+    set mean_fast [expr {[mean_clock_arrival clk_core func_fast] - $slice_insertion(FF) + $slice_aim(FF)}]
     foreach pin $pins {
         set leaf [driver_cell $pin]
         set masters {}

@@ -84,7 +84,7 @@ $(TOP_BUILD)/place.odb: $(TOP_STAMPS)/place.sum
 # Clock trees and repair at both corners
 # ----------------------------------------------------------------------
 
-TOP_CLOCK := $(addprefix flow/kmb_top/,setup.tcl clock.tcl) $(TOP_HOOKS)
+TOP_CLOCK := $(addprefix flow/kmb_top/,setup.tcl clock.tcl trunk.tcl) $(TOP_HOOKS)
 $(eval $(call top_stamp,clock,$(TOP_BUILD)/place.odb $(TOP_CLOCK) $(TOP_SDC) $(TOP_CORNER_VIEWS),$(TOP_FLOW_ENV) $(PNR)))
 
 clock-top: $(TOP_BUILD)/clock.odb \
