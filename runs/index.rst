@@ -26,12 +26,15 @@ Run     Commit   Level  Stage reached     WNS 714.3    WNS 740.7    TNS   Hold  
 **010** 323c2ef  slice  sign-off          +22.3 ps     +16.6 ps     0     -3.3 ps   0         0      59.0%, IR 0.438%
 **011** 29ad257  top    sign-off          --           --           --    --        --        --     stopped twice
 **012** 65f1cc2  top    sign-off          -20.0 ps     -1.6 ps      -1.6  -33.8 ps  0         0      81.5% of die, IR 1.54%
+**013** bc5db59  both   route             --           -34.8 ps     --    -8.6 ps   0         --     south window split
+**014** 0cba309  top    route             --           -7.1 ps      --    -7.0 ps   0         --     trunk by hand
 ======= ======== ====== ================= ============ ============ ===== ========= ========= ====== ===============
 
 Run 001 gives the slice at depth 4 and synthesis' own slack estimate. From
 run 007 on, the A0 slack and hold are the sign-off command's, at the slow
 corner and at the worst corner, and the 714.3-ps slack is the flow's own
-report on the same layout. Run 002
+report on the same layout. Runs 013 and 014 give the top's worst setup at
+SS and hold at FF from the flow's own routed report at 740.7 ps. Run 002
 used the flow scripts of the working tree before commit cf60355 with the
 plan's depth-8 outline, and run 004 a stand-in abstract and timing view of
 the slice, so neither counts for the delivered design.
