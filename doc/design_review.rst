@@ -90,8 +90,8 @@ test that covers each one.
      - A0 synthesized, placed, clocked and repaired at 714.3 ps, signed off
        at 740.7 ps, paths missing 714.3 ps counted at A0, A0 SLVT at most
        31%.
-     - timing at 714.3 ps in every run record; the ECO's
-       touched-instance count is not yet measured, since B0 has not begun
+     - timing at 714.3 ps in every run record; the touched-instance
+       count and SLVT share of each B0 level, ``make eco-check``
    * - R9
      - The stage table had seven registers, not six, and the eighth site of
        a full column reached the pins 13 edges after its column's read began.
@@ -207,3 +207,67 @@ The cases found are listed below.
      - Each slice's event stages take that slice's reset register, which
        stands at the slice's reset pin.
      - run 006
+
+4. Review of the closure changes
+================================
+
+The split of the south window between slice and top and the balancing of
+the slice clocks at both corners were checked in the same way, by working
+the window through both levels and both corners with the figures of run 013.
+The cases found are listed below. The split and the miss that it leaves are
+derived in the Kirkbean-KMB specification, section 6.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The slice's share of 175 ps leaves the top 61.9 ps at A0 and 52.7 ps
+       at B0. That cannot pay the repeater, the derates on the clock trunk
+       and the offset between slice and top registers for both the credit
+       inputs and the pair outputs, which pull the offset in opposite
+       directions. The shortfall is about 27 ps.
+     - high
+     - The trunk is built by hand, the credit cone is SLVT, the credit
+       repeater is a BUFx8 and the slice leaves are aimed apart at the two
+       corners, which took the miss from 27 ps to 7 ps at each corner. The
+       rest is derived in the specification and stands in
+       ``signoff/pending``.
+     - runs 013 and 014, sign-off of the top (run 015)
+   * - T2
+     - With RVT and LVT cells in its cone, ``pair_credit`` cannot meet the
+       hold of -20 ps at FF together with the setup at SS, since those cells
+       are 2.2 to 2.5 times slower at SS than at FF.
+     - high
+     - The credit input takes no hold budget in the slice, and its cone
+       is SLVT. Hold is repaired with SLVT buffers only.
+     - run 014, sign-off of the slice (run 015)
+   * - T3
+     - The balance of the slice registers against the top's was lost at
+       routing. After the clock stage they stood -8.1 ps from the top's mean
+       at SS and +6.3 ps at FF, and after routing 14 to 48 ps early at SS.
+     - high
+     - The budgets are read again on extracted wires, the trunk to the
+       slice pins is built by hand (pins within 4 ps of each other), and
+       the slice clock leaves are chosen at global routing against the
+       top's mean at both corners.
+     - runs 013 and 014
+   * - T4
+     - The lag correction of the top's tree aims at the mean of both
+       corners, although the corners scale differently, so it can settle
+       with one corner off.
+     - medium
+     - Bounded to three rounds and logged. The FF result stays checked by
+       sign-off.
+     - the top's clock log of runs 013 and 014
+   * - T5
+     - Comments in the constraints and clock scripts gave out-of-date
+       figures for the bank lead, the slice lag and the slew limit.
+     - low
+     - Corrected.
+     - reading of the files

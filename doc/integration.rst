@@ -36,10 +36,30 @@ func   0          0         clk_core 1.35 or 1.40 GHz, clk_fe 1.0 GHz
 shift  1          1         both 200 MHz
 ====== ========== ========= ============================================
 
-In mode ``shift`` the 68 chains of at most 2,000 flops each run from
-``scan_in`` to ``scan_out``, in the order given in the interface
-specification, section 2. Each chain is clocked by one clock only, so the two
-clock pins can be driven from unrelated sources during shift.
+Scan and test mode are given in section 6.
+
+2.1 Clock insertion
+-------------------
+
+The clock arrivals inside the builder at the slow and fast corners are listed
+below, from the ``clk_core`` and ``clk_fe`` pins, as the flow's routed report
+of run 014 gives them at 740.7 ps. Each figure is the mean of the early and
+late arrival. The pair and credit registers are in the slices, so their clock
+is the slice pin's arrival plus the slice's own insertion. The TT figures are
+in the TT Liberty views.
+
+================================== ================== ==================
+Arrival                            SS                 FF
+================================== ================== ==================
+clk_core, top registers, mean      582 ps             394 ps
+clk_core, slice clock pins         331 to 334 ps      235 to 237 ps
+Slice pin to slice registers, mean 243.6 ps           162.2 ps
+clk_core, slice registers          575 to 578 ps      397 to 399 ps
+================================== ================== ==================
+
+The slice registers arrive about 5 ps before the top's mean at SS and about
+5 ps after it at FF. The Kirkbean-KMB specification, section 6.3, derives
+why the two cannot meet at both corners, and why the flow aims them apart.
 
 3. Resets
 =========
@@ -51,6 +71,20 @@ Both resets are active low, asserted asynchronously and released inside the
 builder through its own synchronizers. A pulse of any width, one cycle
 included, is a complete reset. At power-up both resets must be asserted with
 both clocks running, and they can be released in either order.
+
+The timing rules of the reset pins are listed below.
+
+=================== ================================================================
+Rule                Value
+=================== ================================================================
+Assertion           reaches every reset synchronizer and each slice's reset register
+                    within one clk_core period of the pin, so all slices enter reset
+                    within one cycle of each other
+Release             synchronized inside, so the pins have no setup or hold window
+Pin load            one port buffer per reset pin
+Shift mode          synchronized resets held released by test_mode; the pins must be
+                    held steady during shift and may change only between patterns
+=================== ================================================================
 
 The engines must be reset together with ``rst_core_n`` on ``clk_core``,
 because their gather queues and the builder's credit counters start
@@ -101,10 +135,16 @@ rst_fe_n        Restart the voxelizer at a packet boundary. The tile being fed
 
 Each pair link runs from the pair register of slice s, at the south edge of
 the slice, to the input of engine s, and the credit returns from the engine
-to the credit register beside it. The south routes of the builder carry
-repeaters only, so these registers are the link's end points. The chip must
-add no register on either route, because the engines' gather queues assume a
-fixed link depth of ``LINK_DEPTH`` beats.
+to the credit register beside it. The chip must add no register on either
+route, because the engines' gather queues assume a fixed link depth of
+``LINK_DEPTH`` beats.
+
+Inside the builder each of the 2,440 south pins has exactly one repeater, a
+BUFx4 placed directly under its slice pin in the south strip, fixed and kept
+from repair. Only its threshold voltage is chosen, pin by pin, for the best
+slack. No hold buffer may be added on these routes at the top, so the slices
+hold their own pair outputs 20 ps past the clock edge and accept a credit
+that changes up to 20 ps before it.
 
 One credit stands for one beat. ``pair<s>_credit`` returns one credit per
 cycle at most, and a credit sampled at the pin can release a beat two cycles
@@ -113,9 +153,11 @@ later. A beat is one cycle with ``pair<s>_valid`` not 0.
 5. Port budgets
 ===============
 
-Port budgets count from the mean clock arrival at the builder's port
-registers, and hold is checked with an outside delay of 0. The time left to
-the chip is listed below.
+Port budgets count from the builder's reference register for each clock,
+the register nearest the mean arrival at its registers (section 2.1), and
+hold is checked with an outside delay of 0. The port delays are shares of the
+period, so the same numbers hold at every corner, counted from that
+register's arrival at the corner. The time left to the chip is listed below.
 
 ================== ========== ============== =============== ===============
 Ports              Clock      Outside share  A0              B0
@@ -126,12 +168,48 @@ pair* out          clk_core   65%            490.7 ps        464.3 ps
 pair*_credit in    clk_core   65%            490.7 ps        464.3 ps
 ================== ========== ============== =============== ===============
 
-The builder keeps its south paths within B0's 250 ps in both revisions, so
-the chip gets 490.7 ps at A0, more than 65% of its period. The resets are
-asynchronous and carry no budget.
+In run 014 the pair outputs meet these budgets, but the credit inputs miss
+setup by 7.1 ps at SS and hold by 7.0 ps at FF, so the chip must deliver
+``pair<s>_credit`` that much sooner and hold it that much longer until the
+miss is closed. The signed-off figures are in the README's table. The resets
+are asynchronous and carry no budget.
 
-6. Pins, supplies and bumps
+In mode ``shift`` every scan port has 30% of the 5-ns period outside, and the
+other ports keep the shares above, taken of the shift period.
+
+6. Scan and test mode
+=====================
+
+In mode ``shift`` the 68 chains run from ``scan_in`` to ``scan_out``, in the
+order given in the interface specification, section 2. Each chain is clocked
+by one clock only, so the two clock pins can be driven from unrelated sources
+during shift. Every clock gate has its test enable on ``scan_en``, so every
+gated clock runs during shift. With ``test_mode`` high the reset
+synchronizers hold their resets released, so shifting never clears a chain.
+In mode ``func`` the value of ``scan_out`` is undefined. The chains of run 013
+are listed below.
+
+=============== ============ ========== ====================================
+Chains          Level        Clock      Flops
+=============== ============ ========== ====================================
+8s to 8s + 7    slice s      clk_core   1,519 each, the last 1,514
+64, 65          top          clk_core   1,777 and 1,778
+66, 67          top          clk_fe     1,172 each
+=============== ============ ========== ====================================
+
+Every chain holds at most 2,000 flops. The chains are stitched by location
+after placement. The top's chains run east along the north strip and back,
+so both chains of a clock start and end at the west pins. Every register of
+the slice is on a chain. Seventeen registers of the top are not: the flops
+of the two reset synchronizers and ``s_axis_tready``, which have an
+asynchronous clear and no scan twin, and the twelve first stages of the
+ingress synchronizers.
+
+7. Pins, supplies and bumps
 ===========================
+
+7.1 Signal pins
+---------------
 
 The die is 1496.448 x 246.24 um, long edges north and south. The pins lie on
 the edges listed below.
@@ -147,49 +225,108 @@ East    none                                                         0
 ======= ============================================================ ======= =====
 
 Slice s spans x = 12.096 + 186.192 s to 187.92 + 186.192 s um, and its pair
-port lies within that span at a pitch of 0.528 um. The builder routes signals on M1 to M7 and uses M8 and M9
-for power only. Its abstract blocks every layer over the outline, so no chip
-signal crosses it.
+port lies within that span at a pitch of 0.528 um. The builder routes
+signals on M1 to M7 and uses M8 and M9 for power only. Its abstract blocks
+every occupied layer over the outline, so no chip signal crosses it below
+M8.
 
-The supplies are taken from a flip-chip bump array on the M9 straps. Each
-rail has a 16-um bump pad every 50 um in both directions, and the VSS array is
-offset from the VDD array by 25 um in x and in y. The builder's static IR drop
-of 3% per rail is counted from these bumps, 0.5% in the slices and 2.5% at
-the top, so the package and the bumps need their own share outside it. The
-144 SRAM macros alone draw at least 230 mW in the IR analysis, an estimate
-from their typical-only view. Measured power is given in the README.
+7.2 Power pins and bumps
+------------------------
 
-7. Hand-off views
+The builder has two supplies, ``VDD`` and ``VSS``, and no supply pins on its
+edges. The chip connects them on the M9 straps, which the abstract gives as
+the pins of ``VDD`` and ``VSS``. The straps are 1.6 um wide and run the full
+height of the die, two of each rail under each of its bump columns, 4 um
+either side of the column's centre.
+
+The supplies are taken from a flip-chip bump array, with the assumptions
+listed below.
+
+=========================== ==================================================
+Item                        Value
+=========================== ==================================================
+Pad                         16 um
+Pitch                       50 um in x and in y, for each rail
+First VDD bump, centre      x = 15.25 um, y = 25 um
+VSS array                   the VDD array shifted by 25 um in x and in y
+Bumps used                  every pad that lies wholly on the die
+VDD                         30 columns by 5 rows, 150 bumps
+VSS                         29 columns by 4 rows, 116 bumps
+Feed points of a bump       three points 6 um apart on each of the two M9
+                            straps under its pad
+=========================== ==================================================
+
+Sign-off takes these feed points from ``signoff/kmb_top_bumps.toml``, which
+``scripts/bump_sources.py`` generates from the die size (``make
+signoff/kmb_top_bumps.toml``). A chip whose bumps lie elsewhere must run the
+IR analysis again with its own.
+
+7.3 IR drop
+-----------
+
+The static IR-drop limit of the requirement is 3% per rail, counted from the
+bumps above. The drops of the two levels add, so the limit is shared out:
+0.5% in the slices and 2.5% at the top, 3% together. The package and the
+bumps need their own share outside it. The 144 SRAM macros alone draw at
+least 230 mW in the IR analysis, an estimate from their typical-only view.
+The measured drops and power are given in the README.
+
+8. Hand-off views
 =================
 
+8.1 Files
+---------
+
 ``make views`` builds the views of both revisions from their routed
-databases. It writes them under ``build/views/a0/`` and ``build/views/b0/``,
-with the files listed below.
+databases, A0 first and then B0, one after the other. ``make views-a0`` and
+``make views-b0`` build one revision. A0 is built from the A0 layouts, and
+B0 from the layouts of the ECO rounds. The views are written under
+``build/views/a0/`` and ``build/views/b0/``, each with the files listed
+below for both levels (``kmb_slice`` and ``kmb_top``).
 
-======================== =========================================================
-File                     Content
-======================== =========================================================
-kmb_top.gds              layout, with the slices merged in; the SRAM macros are
-                         cells without layout, as the kit has none
-kmb_top.lef              abstract with outline, pins and obstructions
-kmb_top_ss.lib           timing model at SS, mode func
-kmb_top_tt.lib           timing model at TT, mode func
-kmb_top_ff.lib           timing model at FF, mode func
-kmb_top.v                netlist of kmb_top, with the kmb_slice netlist
-kmb_top.spef             parasitics of the top
-kmb_slice.spef           parasitics of the slice, for each u_slice_s instance
-kmb_top_func.sdc         constraints of mode func
-kmb_top_shift.sdc        constraints of mode shift
-======================== =========================================================
+=========================== ======================================================
+File                        Content
+=========================== ======================================================
+<level>.gds                 layout; the top's has the slice merged in, and the
+                            SRAM macros are cells without layout, as the kit has
+                            none
+<level>.lef                 abstract with outline, pins and obstructions
+<level>.v                   netlist; ``kmb_top.v`` holds the top and then the
+                            ``kmb_slice`` module that it instantiates eight times
+<level>_ss.lib              timing model at SS, mode func
+<level>_tt.lib              timing model at TT, mode func
+<level>_ff.lib              timing model at FF, mode func
+<level>.spef                extracted parasitics
+<level>_func.sdc            standalone constraints of mode func
+<level>_shift.sdc           standalone constraints of mode shift
+manifest.txt                revision, period, source layouts and the sums of the
+                            files above
+=========================== ======================================================
 
-The kit has one extraction set, so each level has one SPEF for every corner.
+The timing models are written at the revision's period without port
+drivers, each corner in a session of its own, and the top's with the slice's
+model of the same corner. The kit has one extraction rule set, so one SPEF of
+each level serves SS, TT and FF. The top's SPEF is read together with the
+slice's for each ``u_slice_s`` instance.
 
-Only ``build/views/a0/`` exists until the B0 revision is built. The two SDC
-files source the port-budget helper of the sign-off command
-(``at_mean_arrival``), so a chip flow without it must replace those lines
-by the clock arrivals that it measures at the builder's port registers.
+8.2 Standalone constraints
+--------------------------
 
-8. Revisions
+Each SDC of the views stands alone. It is read at SS on the netlist and SPEF
+of the views at the revision's period and written out with every value
+resolved, so it sources no file and its port delays are numbers. Every port
+delay counts from its clock's arrival at a ``-reference_pin`` register, the
+one nearest the mean arrival of the clock tree. The pin is kept rather than
+a slow-corner latency folded into the numbers, so that the budgets follow
+the tree at TT and FF too. The head of each file names its source, the files
+it was timed on, the revision and the periods, and gives the mean arrival
+and the reference pin's arrival of each clock at SS.
+
+``make views-check`` reads every standalone SDC in a session of its own and
+requires exactly the worst setup and hold slacks of its source.
+``VIEW_CHECK_BAD=1`` drops the reference pins, and the check then fails.
+
+9. Revisions
 ============
 
 Two revisions ship, and both databases are delivered with their own views.
@@ -204,5 +341,7 @@ B0      1.40 GHz   timing ECO on the routed A0 database, signed off at 714.3 ps
 The ECO keeps the RTL, the outline, the pins, the macro and slice placement,
 the power grid and the clock tree of A0. Both revisions therefore have the
 same abstract, pins and bump array, and the chip floorplan holds for either.
+The clock insertion of section 2.1 holds for B0 too, since the ECO leaves
+the clock tree, its loads and its wires as they are.
 The netlist, the timing models, the parasitics and the layout differ between
-them.
+them. The sign-off state of each revision is given in the README's table.

@@ -63,6 +63,18 @@ comes nearer on both counts, so the delivered design uses depth 4, and every
 size in this document is for depth 4. ``LINK_DEPTH`` and ``FEED_CREDITS`` are
 given in the interface specification, section 1.
 
+Depth 4 still leaves the design above the estimate. The synthesized slice has
+about 43,000 cells and the top about 11,000 of its own, about 359,000 in all
+against 320,000 (run 013, table in section 11). Halving the depth halves the
+banks' words, but most of the slice's logic does not shrink with it. The
+4,608 occupancy flops, the search over 2,116 inner columns, the query's
+rotation and 27-slot select, the compactor and the scatter's queues are sized
+by the tile and the window, not by the slots of a column. The top is under
+its estimate because the FIFO and feed registers are clock gated rather than
+multiplexed, and its 2,440 pair repeaters are added by the layout. Layout
+adds hold buffers to the slice: the routed slice has about 53,700 cells,
+about 4,400 of them hold buffers (run 013).
+
 3. Clocks, resets and modes
 ===========================
 
@@ -78,15 +90,17 @@ Clock               Period    Setup uncert. Hold    Usable    Domain
 =================== ========= ============= ======= ========= ==========================
 clk_core, A0        740.7 ps  22.3 ps       8 ps    718.4 ps  all but the ingress write
                                                               side
-clk_core, B0        714.3 ps  21.4 ps       8 ps    692.9 ps  as A0
+clk_core, B0        714.3 ps  22.3 ps       8 ps    692.0 ps  as A0
 clk_fe              1000 ps   30 ps         8 ps    970 ps    ingress write side
 shift, both clocks  5000 ps   150 ps        8 ps    4850 ps
 =================== ========= ============= ======= ========= ==========================
 
 The setup uncertainty of ``clk_core`` is 3% of the period. At A0 that is
-22.2 ps, constrained as 22.3 ps. A0 is synthesized, placed, clocked and
-repaired against 714.3 ps with B0's uncertainty, and signed off at 740.7 ps
-(section 12).
+22.2 ps, constrained as 22.3 ps. At B0 it would be 21.4 ps, but the locked
+sign-off limits require at least 22.3 ps of every ``clk_core``
+configuration, so B0 is signed off with 22.3 ps as well. A0 is synthesized,
+placed, clocked and repaired against 714.3 ps with 21.4 ps, and signed off at
+740.7 ps (section 12).
 
 In mode ``func``, ``scan_en`` and ``test_mode`` are 0. In mode ``shift`` both
 clock pins run at 200 MHz, ``scan_en`` is 1 and ``test_mode`` is 1. The paths
@@ -342,14 +356,14 @@ register are taken together as about 100 ps.
 =========== ================================================================ ==========
 Stage       Derivation                                                       Left
 =========== ================================================================ ==========
-S0 at B0    714.3 - 21.4 uncertainty - 100 register,                         about 590
+S0 at B0    714.3 - 22.3 uncertainty - 100 register,                         about 590
             for a find-first over 2,116 bits and its encode
-S1 at B0    714.3 - 21.4 uncertainty - 55 macro setup (derated)              about 490
+S1 at B0    714.3 - 22.3 uncertainty - 55 macro setup (derated)              about 490
             - 50 early macro clock - 100 clock-to-output, for the select,
             the fan-out and up to 180 um of wire
 Q1 at A0    740.7 - 240 SRAM clock-to-output (218 x 1.10) - 130 select,      about 240
             mask and rotation - 80 wire - 50 setup and uncertainty
-Q1 at B0    714.3 - 240 - 130 - 80 - 49                                      about 215
+Q1 at B0    714.3 - 240 - 130 - 80 - 50                                      about 215
 =========== ================================================================ ==========
 
 All figures are in ps. The SRAM delay rests on the macro's typical-only view
@@ -369,20 +383,102 @@ inside is listed below.
 Ports                Outside share             Inside, after uncertainty
 ==================== ========================= =====================================
 s_axis_*, in and out 40% of clk_fe             600 - 30 = 570 ps
-evt_* out            45% of clk_core           A0: 407.4 - 22.2 = 385.2 ps,
-                                               B0: 392.9 - 21.4 = 371.5 ps
-pair* out            65% of clk_core           A0: 259.2 - 22.2 = 237.0 ps,
-                                               B0: 250.0 - 21.4 = 228.6 ps
+evt_* out            45% of clk_core           A0: 407.4 - 22.3 = 385.1 ps,
+                                               B0: 392.9 - 22.3 = 370.6 ps
+pair* out            65% of clk_core           A0: 259.2 - 22.3 = 236.9 ps,
+                                               B0: 250.0 - 22.3 = 227.7 ps
 pair*_credit in      65% of clk_core           as pair* out
 ==================== ========================= =====================================
 
-The south window is the tight one. It holds the pair register's
-clock-to-output, the slice's output buffer, about 8 um of wire and one
-repeater, all in LVT or SLVT. The credit window holds the repeater, the wire
-and the input buffer into the credit register at the slice's south edge. A0's
-constraints leave only B0's window at the south ports, so the ECO touches none
-of these paths. The south port delay at A0 is therefore 740.7 - 250.0 =
-490.7 ps (66.2% of the period), which leaves 250.0 - 22.3 = 227.7 ps inside.
+The south window is the tight one. For the pair outputs it holds the pair
+register's clock-to-output, the slice's output buffer, about 8 um of wire and
+one repeater. For the credit it holds the repeater, the wire and the cone
+into the credit register at the slice's south edge. The top's constraints
+leave only B0's window at the south ports, at both periods, so the ECO has no
+south path that A0 did not already close. The south port delay at A0 is
+therefore 740.7 - 250.0 = 490.7 ps (66.2% of the period), which leaves
+250.0 - 22.3 = 227.7 ps inside in the flow's own reports. Sign-off of A0
+counts the 65% of the requirement and leaves 236.9 ps. The split of this
+window between slice and top is derived in section 6.3.
+
+6.3 South window
+----------------
+
+The south window is shared by the two levels. The slice owns 175 ps of it,
+counted from its own mean clock arrival, and its pair outputs must hold
+20 ps past the edge (``-max`` and ``-min -20`` in
+``constraints/kmb_slice_func.sdc``). The credit input has no hold budget of
+its own: with one, its hold and setup could not both be met inside the
+slice (run 013). The top gets the rest of the window, as listed below.
+
+=============================== ================== ==================
+Item                            A0, sign-off       B0, sign-off
+=============================== ================== ==================
+Period                          740.7 ps           714.3 ps
+Window, 35% of the period       259.2 ps           250.0 ps
+Setup uncertainty               22.3 ps            22.3 ps
+Window inside                   236.9 ps           227.7 ps
+Slice share                     175.0 ps           175.0 ps
+Top share                       61.9 ps            52.7 ps
+=============================== ================== ==================
+
+The top's share pays for three things. The first is the repeater. The second
+is the derates on the clock paths, because the launch of a credit takes the
+reference register's late arrival and its capture the slice pin's early
+one, and port delays get no common-path credit. The third is the offset
+between the slice registers (slice pin plus the slice's mean insertion) and
+the top's mean register arrival, counted positive when the slice registers
+come later. The terms at each corner are listed below, as measured in run
+014 (the flow's routed report at 740.7 ps and the slice's views).
+
+=================================== ====================== ======================
+Term                                SS                     FF
+=================================== ====================== ======================
+Credit repeater, SLVT BUFx8         about 25 ps            about 11 ps
+Top registers, mean arrival         582 ps                 394 ps
+Derates, 10% of the top's mean      58 ps                  39 ps
+Slice clock pins                    331 to 334 ps          235 to 237 ps
+Slice registers, mean insertion     243.6 ps               162.2 ps
+Slice registers against the top's   about 5 ps before      about 5 ps after
+mean
+Hold uncertainty                    --                     8 ps
+=================================== ====================== ======================
+
+The offset cannot be zero at both corners. From FF to SS the clock paths
+scale by about 1.43 to the slice pins, 1.48 inside the slice and 1.50 to
+the top's registers. The four checks pull the offset in opposite
+directions, as listed below.
+
+=============== ========== ================================= ====================
+Ports           Corner     Check                             Slices wanted
+=============== ========== ================================= ====================
+pair*_credit    SS         setup at the credit register      late
+pair*_credit    FF         hold at the credit register       early
+pair* out       SS         setup at the engine               early
+pair* out       FF         hold at the engine                late
+=============== ========== ================================= ====================
+
+The credit input needs the slices late at SS and early at FF, and the pair
+outputs have the slack to give. The top's flow therefore aims the slice
+registers 12 ps after the top's at SS and 10 ps before them at FF when it
+chooses the slice clock leaves, and then keeps the threshold voltage of
+each leaf that leaves the most of the worst slack into and out of its
+slice. The credit cone in the slice (port buffer, reset AND and register)
+is SLVT, whose delay and setup grow least from FF to SS, and the credit
+repeater is a BUFx8. In run 014 the pair outputs keep +15.1 ps of setup at
+SS, and the credit inputs miss setup by 7.1 ps at SS and hold by 7.0 ps at
+FF. The miss stands in ``signoff/pending``.
+
+The derates on about 580 ps of insertion are the largest term. The top's
+registers sit there because the tree builder balances them against the
+slice views' longest clock path, and the lag that the flow then puts on the
+slice pins moves both. A top tree set from the slice's measured insertion
+alone would put the top's registers near 440 ps and save about 14 ps at SS
+and 9 ps at FF, enough to close the window. A trial that hung the top's
+sinks on a delay chain at the trunk's root set the chain on estimated
+wires, and routing then moved both trees by over 100 ps (run 014). Moving
+the credit register's synchronous reset behind the flop would shorten the
+cone, but is an RTL change.
 
 7. Floorplan
 ============
@@ -522,9 +618,10 @@ straps.
 The design is fed from a flip-chip bump array. Each rail has a bump every
 50 um in both directions, and the VSS array is the VDD array shifted by 25 um
 in x and in y. Every bump whose 16-um pad lies wholly on the die is used,
-about 35 columns by 5 or 6 rows per rail. The M9 straps of each rail run
-under its bump columns, so each pad covers at least one strap of its rail.
-Sign-off takes each bump as the points of the M9 straps under its pad.
+30 columns by 5 rows for VDD (150 bumps) and 29 columns by 4 rows for VSS
+(116 bumps). Two M9 straps of each rail run under each of its bump columns,
+so each pad covers two straps of its rail. Sign-off takes each bump as points
+on the M9 straps under its pad, as the integration notes give in section 7.2.
 
 8.3 SRAM power and IR drop
 --------------------------
@@ -558,15 +655,31 @@ lower.
 ==============
 
 The top builds one ``clk_core`` tree from the pin at the north centre along
-the north strip to each slice's clock pin and to its own registers. It
-balances its own registers against the slices' internal insertion delay.
+the north strip to each slice's clock pin and to its own registers, with
+SLVT buffers. Each slice clock pin is a sink with the slice's mean register
+insertion at the slow and fast corners, which the slice's views write, so
+the top's registers are delayed by as much and stay in step with the slice
+registers. The tree builder balances against the slice view's own clock
+paths instead, so the slice pins are given a lag, and the tree is built
+again with the lag corrected by the measured offset of the slice registers
+against the top's mean. The correction aims at the mean of both corners and
+is bounded to three rounds, each logged. At global routing the leaf buffer
+of each slice pin is chosen again by size and threshold voltage, against the
+top's mean at both corners, and on extracted wires by threshold voltage
+alone, for the best slack into and out of its slice. Section 6.3 gives the
+result.
 
 Inside the slice, the clock reaches the macros' clock pins 40 to 60 ps ahead
-of the registers, by design. This offset pays for the macros' 50-ps input
-hold with far fewer delay cells, and the read path (Q1) gains the same time.
-Every path into the macros loses it, and S1 is sized for that. ``clk_fe`` has
-its own small tree at the centre of the north strip. In mode ``shift`` both
-trees run at 200 MHz.
+of the registers at SS, by design. This offset pays for the macros' 50-ps
+input hold with far fewer delay cells, and the read path (Q1) gains the same
+time. Every path into the macros loses it, and S1 is sized for that. The
+tree is asked for a lead of 54 ps, which gave 44.6 to 56.3 ps at SS and
+25.0 to 37.9 ps at FF in run 014. The slice tree uses SLVT buffers, which
+keep its insertion, and with it the derates that the south window pays,
+low.
+
+``clk_fe`` has its own small tree at the centre of the north strip. In mode
+``shift`` both trees run at 200 MHz.
 
 10. Scan and clock gating
 =========================
@@ -598,23 +711,29 @@ asynchronous clear, have no scan twin and stay off the chains.
 11. Size and threshold voltage
 ==============================
 
-The cell estimates and limits are listed below.
+The cell estimates and limits are listed below with the synthesized counts
+at depth 4 (run 013).
 
 =============== ================= ================= ==================
-Level           Estimate          Limit             At depth 4
+Level           Estimate          Limit             Synthesized
 =============== ================= ================= ==================
-kmb_slice       about 36,000      72,000            about 22,000
-kmb_top         about 32,000      64,000            about 32,000
-Design          about 320,000     none              about 210,000
+kmb_slice       about 36,000      72,000            43,462
+kmb_top         about 32,000      64,000            11,261
+Design          about 320,000     none              358,957
 =============== ================= ================= ==================
 
-The design total is 8 x 36,000 + 32,000 = 320,000 cells. At most 35% of the
+The design estimate is 8 x 36,000 + 32,000 = 320,000 cells, and the
+synthesized total is 8 x 43,462 + 11,261 = 358,957. The reasons for the
+difference are given in section 2. At most 35% of the
 cells of every level may be SLVT. An ECO may touch at most 4% of a level's
 instances, and a touched instance can add at most one SLVT cell, so A0 is
 held to at most 31% to leave B0 within 35%.
 
 12. The B0 revision
 ===================
+
+12.1 Rules
+----------
 
 B0 raises ``clk_core`` to 1.40 GHz as a timing ECO on the routed A0 databases
 of both levels. A0 tapes out at 1.35 GHz, and both databases ship. The rules
@@ -626,8 +745,9 @@ Rule                            Value
 Frozen                          RTL, outline, pins, macro and slice placement,
                                 power grid, clock tree
 Allowed                         resizing, Vt swaps, added buffers, cell moves
-Touched instances               at most 4% of each level, over all rounds
-Round                           a script on the routed A0 database
+Touched instances               at most 4% of the instances of each level over
+                                all rounds, each counted once against A0
+Round                           a script on a copy of the routed A0 database
 Checks of each round            equivalence to the frozen RTL, sign-off at
                                 714.3 ps with its own configuration
 Hand-over                       each level's touched-instance count and
@@ -635,20 +755,68 @@ Hand-over                       each level's touched-instance count and
 =============================== ================================================
 
 A path repaired to zero slack at 740.7 ps needs about three cell changes to
-gain 26 ps. The limit is about 1,440 instances of the slice, and the
-compactor alone has about 170 such endpoints, which would take a third of it.
-A0 is therefore synthesized, placed, clocked and repaired against 714.3 ps with
-B0's uncertainty, and signed off at 740.7 ps from that database. The ECO then
-covers only what routing and extraction leave. Every A0 run also reports the
-paths that miss 714.3 ps, so the size of the ECO is known before it begins.
+gain 26 ps. The limit is 4% of the routed A0 slice, about 2,150 instances,
+and the compactor alone has about 170 such endpoints, which would take a
+quarter of it. A0 is therefore synthesized, placed, clocked and repaired
+against 714.3 ps with 21.4 ps of uncertainty, and signed off at 740.7 ps from
+that database. The ECO then covers only what routing and extraction leave.
+Every A0 run also reports the paths that miss 714.3 ps, so the size of the
+ECO is known before it begins.
+
+12.2 Rounds
+-----------
+
+Each level has one round script in ``eco/``, ``kmb_slice_r1.tcl`` and
+``kmb_top_r1.tcl``, and later rounds follow in the order of their names.
+The first round starts from a copy of the routed A0 database, and each later
+one from the result of the round before. A0's own build folders are never
+written. A round runs as follows:
+
+1. Both modes are read at the slow and fast corners on extracted wires, and
+   the worst slacks and the risk paths are reported.
+2. The clock tree is locked, with the registers and macros that it clocks.
+   The cells of ends that miss setup at SS and hold at FF are held too,
+   since no cell delay mends both.
+3. Setup and then hold are repaired at both corners, with 5 ps of setup
+   margin for the step from estimated to routed wires and 2 ps of hold
+   margin. The flow's 10 ps of hold margin would touch more instances than
+   the limit allows.
+4. The new and resized cells are placed with every unchanged cell locked,
+   their nets are routed again incrementally, and fill is placed anew. The
+   round fails if the clock tree differs from its start.
+5. The slacks are reported again beside those before.
+
+The routed netlist of each level is then proved equivalent to the frozen RTL,
+and the count of touched instances and the SLVT share of each level are
+checked against A0. Sign-off runs at 714.3 ps with
+``signoff/kmb_slice_b0.toml`` and ``signoff/kmb_top_b0.toml``, whose
+``[frozen]`` table starts from the A0 layout that the rounds began with. B0
+is signed off with 22.3 ps of setup uncertainty, the least that sign-off
+accepts for ``clk_core``, rather than the 21.4 ps that 3% of its period
+gives.
+
+12.3 Risk paths and the south window
+------------------------------------
+
+The requirement names two paths that must gain 4% after freeze. The first is
+the query read, from the bank words through the rotation into one register.
+The second is the compaction behind it. On the routed A0 slice of run 013,
+before any round, the query read has +79.2 ps and the compaction +53.1 ps of
+setup slack at 714.3 ps.
+
+The south credit miss (section 6.3) cannot be mended by an ECO. The
+repeaters are the only cells of the top on those routes, and the miss is set
+by the clock arrivals at the slice pins and the top's registers, which the
+frozen clock tree fixes.
 
 13. Results
 ===========
 
 This document holds targets, estimates and the derivations behind them.
-Measured figures, such as cell counts, area, slack, IR drop, power and
-throughput, are recorded in the run records and in the README, and the
-budgets above are compared with them there.
+Where a derivation rests on measured figures, they are given with the run
+that measured them. All other measured figures, such as area, slack, IR
+drop, power and throughput, are recorded in the run records and in the
+README, and the budgets above are compared with them there.
 
 14. RTL status
 ==============
