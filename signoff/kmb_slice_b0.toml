@@ -165,6 +165,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # gave 0.475 to 0.499 mW a bank (run 007), so each gets 1.13 mW more.
 [power]
 macro_mw.fakeram_256x64 = 1.13
+workload = "test=workload +period_ns=0.7143"
 
 # ----------------------------------------------------------------------
 # ECO on the routed A0 slice

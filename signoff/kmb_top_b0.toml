@@ -127,3 +127,11 @@ max    = 0.7143
 figure = "touched_share"
 value  = "(cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
 max    = 0.04
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# The workload runs clk_core at B0's period.
+[power]
+workload = "test=workload +period_ns=0.7143"
