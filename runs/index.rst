@@ -28,12 +28,14 @@ Run     Commit   Level  Stage reached     WNS 714.3    WNS 740.7    TNS   Hold  
 **012** 65f1cc2  top    sign-off          -20.0 ps     -1.6 ps      -1.6  -33.8 ps  0         0      81.5% of die, IR 1.54%
 **013** bc5db59  both   route             --           -34.8 ps     --    -8.6 ps   0         --     south window split
 **014** 0cba309  top    route             --           -7.1 ps      --    -7.0 ps   0         --     trunk by hand
+**015** 6d8bc63  both   sign-off, clean   slice +24.4  slice +24.4  --    -8.3 ps   0         0      slice PASS, top FAIL
 ======= ======== ====== ================= ============ ============ ===== ========= ========= ====== ===============
 
 Run 001 gives the slice at depth 4 and synthesis' own slack estimate. From
 run 007 on, the A0 slack and hold are the sign-off command's, at the slow
 corner and at the worst corner, and the 714.3-ps slack is the flow's own
-report on the same layout. Runs 013 and 014 give the top's worst setup at
+report on the same layout. Run 015 gives the sign-off figures of a clean build: the slice's setup and
+the top's worst hold (the top's setup is -11.8 ps at SS). Runs 013 and 014 give the top's worst setup at
 SS and hold at FF from the flow's own routed report at 740.7 ps. Run 002
 used the flow scripts of the working tree before commit cf60355 with the
 plan's depth-8 outline, and run 004 a stand-in abstract and timing view of
