@@ -176,7 +176,7 @@ SIGNOFF_ARGS ?=
 signoff_run   = signoff run signoff/$(1).toml -j 8 --out build/signoff/$(1) $(SIGNOFF_ARGS)
 
 .PHONY: signoff own-checks
-signoff: gds-slice gds-top views-slice
+signoff: gds-slice views-slice gds-top
 	@status=0; \
 	$(call signoff_run,kmb_slice) || status=1; \
 	$(call signoff_run,kmb_top) || status=1; \
