@@ -21,6 +21,19 @@ proc top_routed_repair {rules drc_report} {
         -route_args [list -output_drc $drc_report]
 }
 
+# Small edits on the routed top: the first call opens a session, and the
+# second places the changed cells, routes the changed nets in detail and
+# closes it.
+proc top_open_edits {} {
+    follow_edits
+}
+
+proc top_route_edits {drc_report} {
+    set result [follow_edits -detailed -route_args [list -output_drc $drc_report]]
+    global_route -end_incremental
+    puts "edits routed: $result"
+}
+
 proc top_wiring_check {} {
     check_wiring
 }
