@@ -82,6 +82,13 @@ for {set round 0} {$round < 3} {incr round} {
     read_modes_again
     estimate_parasitics -placement
 }
+
+# The top's registers on port paths, delayed to the mean arrival
+source flow/kmb_top/port_clocks.tcl
+delay_port_clocks clk_core
+delay_port_clocks clk_fe
+detailed_placement
+estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $build_dir/reports/clock_latency.txt
 
 # ----------------------------------------------------------------------

@@ -193,12 +193,85 @@ if {[check_antennas -report_file $build_dir/reports/route_antennas.txt] > 0} {
 
 top_routed_repair $platform/rcx_patterns.rules $build_dir/reports/route_drc.rpt
 
-# Slice clock leaves and pair repeaters
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Slice clock leaves and pair repeaters. Extraction for timing, since
+# a plain extraction reaches the timer only through a SPEF file.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 read_modes_again
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 trim_slice_clocks $slice_clock_pins
 balance_repeaters
+
+# ----------------------------------------------------------------------
+# Held nets on extracted wires
+# ----------------------------------------------------------------------
+
+# scan_en and test_mode are held by case analysis in both modes, so the
+# timer gives their trees no slew, no repair that follows timing sees
+# them, and the estimates ahead of routing read them about a third low:
+# run 015 signed off 38 scan-enable pins at up to 359 ps against 320 ps.
+# The trees are repaired once more on the extracted wires with the case
+# analysis lifted, and the changed nets are routed again. The nets into
+# the slices keep their wires meanwhile, since their edges set the south
+# credit windows; the held inputs of the slices are repaired with the
+# rest.
+proc lift_held_inputs {} {
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+    set_mode func
+}
+
+proc limit_violations {} {
+    lift_held_inputs
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    read_modes_again
+    regexp -all {VIOLATED} $text
+}
+
+proc slice_signal_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {scan_en test_mode}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+            lappend nets $net
+        }
+    }
+    lsort -unique $nets
+}
+
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set count [limit_violations]
+    puts "held nets, pass $pass: $count slew or load violations on extracted wires"
+    if {$count == 0} break
+    set kept [slice_signal_nets]
+    foreach net $kept { $net setDoNotTouch 1 }
+    top_open_edits
+    lift_held_inputs
+    repair_design -slew_margin 20
+    read_modes_again
+    top_route_edits $build_dir/reports/route_drc.rpt
+    foreach net $kept { $net setDoNotTouch 0 }
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
+set count [limit_violations]
+puts "held nets, after repair: $count slew or load violations on extracted wires"
+
+# Registers on port paths against the mean clock arrival
+source flow/kmb_top/port_clocks.tcl
+foreach clock {clk_core clk_fe} {
+    foreach scene {func_slow func_fast} {
+        set mean [mean_clock_arrival $clock $scene]
+        set worst 0.0
+        foreach pin [port_register_pins $clock] {
+            set worst [expr {max($worst, abs([port_arrival $pin $scene] - $mean))}]
+        }
+        puts [format "port registers %-8s %-10s mean %6.1f ps, farthest %5.1f ps from it" $clock $scene $mean $worst]
+    }
+}
 
 # ----------------------------------------------------------------------
 # Fill and results

@@ -84,7 +84,7 @@ $(TOP_BUILD)/place.odb: $(TOP_STAMPS)/place.sum
 # Clock trees and repair at both corners
 # ----------------------------------------------------------------------
 
-TOP_CLOCK := $(addprefix flow/kmb_top/,setup.tcl clock.tcl trunk.tcl) $(TOP_HOOKS)
+TOP_CLOCK := $(addprefix flow/kmb_top/,setup.tcl clock.tcl trunk.tcl port_clocks.tcl) $(TOP_HOOKS)
 $(eval $(call top_stamp,clock,$(TOP_BUILD)/place.odb $(TOP_CLOCK) $(TOP_SDC) $(TOP_CORNER_VIEWS),$(TOP_FLOW_ENV) $(PNR)))
 
 clock-top: $(TOP_BUILD)/clock.odb \
@@ -98,7 +98,7 @@ $(TOP_BUILD)/clock.odb: $(TOP_STAMPS)/clock.sum
 # Routing, repair on extracted wires and fill
 # ----------------------------------------------------------------------
 
-TOP_ROUTE := $(addprefix flow/kmb_top/,setup.tcl route.tcl) $(TOP_HOOKS)
+TOP_ROUTE := $(addprefix flow/kmb_top/,setup.tcl route.tcl port_clocks.tcl) $(TOP_HOOKS)
 $(eval $(call top_stamp,route,$(TOP_BUILD)/clock.odb $(TOP_ROUTE) $(TOP_SDC) $(TOP_CORNER_VIEWS),$(TOP_FLOW_ENV) $(PNR)))
 
 route-top: $(TOP_BUILD)/route.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/route_grid.png \
@@ -129,6 +129,9 @@ $(TOP_BUILD)/reports/%_timing_B0.txt: $(TOP_BUILD)/%.odb $(TOP_STAMPS)/report.su
 $(TOP_BUILD)/%_grid.png: $(TOP_BUILD)/%.odb $(TOP_STAMPS)/report.sum
 	SLICE_LEF=$(SLICE_LEF) IMAGE_DEF=$(TOP_BUILD)/$*.def IMAGE_PREFIX=$(TOP_BUILD)/$* \
 	    $(TOP_VIEWER) flow/kmb_top/image.tcl > $(TOP_LOGS)/$*_image.log 2>&1
+
+# The same run draws the cells alone and the north centre.
+$(TOP_BUILD)/%_cells.png $(TOP_BUILD)/%_centre.png: $(TOP_BUILD)/%_grid.png ;
 
 clean-top:
 	rm -rf $(TOP_BUILD)
