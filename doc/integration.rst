@@ -43,23 +43,30 @@ Scan and test mode are given in section 6.
 
 The clock arrivals inside the builder at the slow and fast corners are listed
 below, from the ``clk_core`` and ``clk_fe`` pins, as the flow's routed report
-of run 014 gives them at 740.7 ps. Each figure is the mean of the early and
-late arrival. The pair and credit registers are in the slices, so their clock
-is the slice pin's arrival plus the slice's own insertion. The TT figures are
-in the TT Liberty views.
+of run 016 gives them. Each figure is the mean of the early and late
+arrival. The pair and credit registers are in the slices, so their clock is
+the slice pin's arrival plus the slice's own insertion, which the slice's
+timing views give (184.3 ps at TT).
 
-================================== ================== ==================
-Arrival                            SS                 FF
-================================== ================== ==================
-clk_core, top registers, mean      582 ps             394 ps
-clk_core, slice clock pins         331 to 334 ps      235 to 237 ps
-Slice pin to slice registers, mean 243.6 ps           162.2 ps
-clk_core, slice registers          575 to 578 ps      397 to 399 ps
-================================== ================== ==================
+=================================== ================== ==================
+Arrival                             SS                 FF
+=================================== ================== ==================
+clk_core, top registers, mean       581 ps             392 ps
+clk_core, top port registers        within 14 ps of    within 8 ps of
+                                    the mean           the mean
+clk_core, slice clock pins          326 to 330 ps      232 to 236 ps
+Slice pin to slice registers, mean  234.4 ps           157.9 ps
+clk_core, slice registers           561 to 564 ps      390 to 393 ps
+clk_fe, top registers, mean         187 ps             112 ps
+clk_fe, top port registers          within 14 ps of    within 5 ps of
+                                    the mean           the mean
+=================================== ================== ==================
 
-The slice registers arrive about 5 ps before the top's mean at SS and about
-5 ps after it at FF. The Kirkbean-KMB specification, section 6.3, derives
-why the two cannot meet at both corners, and why the flow aims them apart.
+The registers on port paths are held near the mean, from which the port
+budgets of section 5 count. The slice registers arrive about 18 ps before
+the top's mean at SS and within 2 ps of it at FF. The Kirkbean-KMB
+specification, section 6.3, derives why the two cannot meet at both
+corners.
 
 3. Resets
 =========
@@ -168,8 +175,8 @@ pair* out          clk_core   65%            490.7 ps        464.3 ps
 pair*_credit in    clk_core   65%            490.7 ps        464.3 ps
 ================== ========== ============== =============== ===============
 
-In run 014 the pair outputs meet these budgets, but the credit inputs miss
-setup by 7.1 ps at SS and hold by 7.0 ps at FF, so the chip must deliver
+In run 016 the pair outputs meet these budgets, but the credit inputs miss
+setup by 10.4 ps at SS and hold by 7.0 ps at FF at sign-off, so the chip must deliver
 ``pair<s>_credit`` that much sooner and hold it that much longer until the
 miss is closed. The signed-off figures are in the README's table. The resets
 are asynchronous and carry no budget.

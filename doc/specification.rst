@@ -469,6 +469,12 @@ repeater is a BUFx8. In run 014 the pair outputs keep +15.1 ps of setup at
 SS, and the credit inputs miss setup by 7.1 ps at SS and hold by 7.0 ps at
 FF. The miss stands in ``signoff/pending``.
 
+From run 016 the trims of the routed top read extracted wires, which they
+had not reached before. The credit repeaters then take LVT, all slice leaves
+SLVT, and the slice registers settle about 18 ps before the top's mean at
+SS and within 2 ps of it at FF. Sign-off reads the credit inputs 10.4 ps
+short of setup at SS and 7.0 ps short of hold at FF.
+
 The derates on about 580 ps of insertion are the largest term. The top's
 registers sit there because the tree builder balances them against the
 slice views' longest clock path, and the lag that the flow then puts on the
@@ -678,6 +684,19 @@ tree is asked for a lead of 54 ps, which gave 44.6 to 56.3 ps at SS and
 keep its insertion, and with it the derates that the south window pays,
 low.
 
+Most of the top's registers sit behind clock gates, whose branches start
+after the gate and run deeper, so they set the mean arrival that the port
+budgets count from. The registers on port paths are ungated and hang on the
+taps, and in run 015 they came 133 ps (``clk_core``) and 107 ps
+(``clk_fe``) ahead of that mean at SS, against a limit of 5% of the period.
+After the tree, each leaf net of port registers is given buffer stages in
+front of its registers until they reach the mean at SS. The stage next to
+the registers is an SLVT buffer sized to their number, and BUFx2 stages go
+in front of it. All are SLVT like the gated branches, so they scale with
+them from corner to corner, and they are held against later repair. In run
+016 this took 203 stages, and sign-off finds every port register within
+22 ps of the mean.
+
 ``clk_fe`` has its own small tree at the centre of the north strip. In mode
 ``shift`` both trees run at 200 MHz.
 
@@ -705,7 +724,11 @@ the order given in the interface specification, section 2. Clock gates are
 ``ICGx1_ASAP7_75t_R`` cells behind ``kmb_clock_gate``, with the test enable
 tied to ``scan_en`` so that every gated clock runs during shift. With
 ``test_mode`` high, the reset synchronizers hold their resets released, so
-shifting never clears a chain. The reset synchronizers' own flops have an
+shifting never clears a chain. Both pins are held by case analysis in every
+mode, so the timer gives their buffer trees no slew, and estimates ahead of
+routing read those slews about a third low. The top repairs the two trees
+once more on extracted wires, with the case analysis lifted, after its last
+timing repair. The reset synchronizers' own flops have an
 asynchronous clear, have no scan twin and stay off the chains.
 
 11. Size and threshold voltage

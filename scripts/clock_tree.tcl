@@ -74,8 +74,9 @@ say [format "%s, corner %s, parasitics %s" $level $corner $::env(SPEF_FILE)]
 # Port registers
 # ----------------------------------------------------------------------
 
-# Data ports only: clock sources and the ports held by case analysis
-# (scan_en, test_mode) carry no port path. ASYNC_PORTS names inputs that
+# Data ports only: clock sources, the ports held by case analysis
+# (scan_en, test_mode) and the scan ports carry no port path in func
+# mode, which is the mode whose port skew the sign-off judges. ASYNC_PORTS names inputs that
 # are bounded by set_max_delay alone, whose registers have no budget
 # counted from the clock (the top's resets).
 set async_ports {}
@@ -87,8 +88,12 @@ foreach clock [all_clocks] {
 set data_inputs {}
 foreach port [all_inputs] {
     set name [get_full_name $port]
-    if {$name in $clock_ports || $name in {scan_en test_mode} || $name in $async_ports} continue
+    if {$name in $clock_ports || [string match scan_* $name] || $name eq "test_mode" || $name in $async_ports} continue
     lappend data_inputs $port
+}
+set data_outputs {}
+foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} { lappend data_outputs $port }
 }
 
 set port_cells [dict create]
@@ -96,7 +101,7 @@ foreach pin [get_fanout -from $data_inputs -endpoints_only] {
     if {[get_property $pin is_port]} continue
     dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
 }
-foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+foreach pin [get_fanin -to $data_outputs -startpoints_only] {
     if {[get_property $pin is_port]} continue
     dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
 }

@@ -209,11 +209,10 @@ balance_repeaters
 # timer gives their trees no slew, no repair that follows timing sees
 # them, and the estimates ahead of routing read them about a third low:
 # run 015 signed off 38 scan-enable pins at up to 359 ps against 320 ps.
-# The trees are repaired once more on the extracted wires with the case
-# analysis lifted, and the changed nets are routed again. The nets into
-# the slices keep their wires meanwhile, since their edges set the south
-# credit windows; the held inputs of the slices are repaired with the
-# rest.
+# The two trees are repaired once more on the extracted wires with the
+# case analysis lifted, and the changed nets are routed again. Every other
+# net is held meanwhile, since a free repair also sharpened 26 nets into
+# the slices and cost 9 ps of setup at 714.3 ps.
 proc lift_held_inputs {} {
     foreach mode {func shift} {
         set_mode $mode
@@ -229,32 +228,54 @@ proc limit_violations {} {
     regexp -all {VIOLATED} $text
 }
 
-proc slice_signal_nets {} {
+# Nets of the held inputs' buffer trees, from the ports through buffers
+# and inverters
+proc held_tree_nets {ports} {
+    set block [ord::get_db_block]
     set nets {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getName] in {scan_en test_mode}} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-            lappend nets $net
+    set front {}
+    foreach port $ports { lappend front [[$block findBTerm $port] getNet] }
+    while {[llength $front]} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        if {[dict exists $nets $net]} continue
+        dict set nets $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend front [$output getNet] }
+            }
         }
     }
-    lsort -unique $nets
+    dict keys $nets
 }
 
 for {set pass 1} {$pass <= 2} {incr pass} {
     set count [limit_violations]
     puts "held nets, pass $pass: $count slew or load violations on extracted wires"
     if {$count == 0} break
-    set kept [slice_signal_nets]
-    foreach net $kept { $net setDoNotTouch 1 }
+    set held [held_tree_nets {scan_en test_mode}]
+    set in_tree [dict create]
+    foreach net $held { dict set in_tree $net 1 }
+    set kept {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [dict exists $in_tree $net]} continue
+        $net setDoNotTouch 1
+        lappend kept $net
+    }
+    puts "held nets, pass $pass: [llength $held] nets in the trees, [llength $kept] others held"
     top_open_edits
     lift_held_inputs
     repair_design -slew_margin 20
     read_modes_again
     top_route_edits $build_dir/reports/route_drc.rpt
     foreach net $kept { $net setDoNotTouch 0 }
+    if {[check_antennas -report_file $build_dir/reports/route_antennas.txt] > 0} {
+        detailed_route -output_drc $build_dir/reports/route_drc.rpt
+        check_antennas -report_file $build_dir/reports/route_antennas.txt
+    }
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 }
 set count [limit_violations]
