@@ -271,3 +271,90 @@ derived in the Kirkbean-KMB specification, section 6.3.
      - low
      - Corrected.
      - reading of the files
+
+5. Review of the port-register clocks and the held-net repair
+=============================================================
+
+The buffer stages in front of the top's port registers and the repair of
+the held-net trees on extracted wires (commit 7a4d699) change the clock
+structure of the top, so they were checked in the same way by a reviewer
+with no part in them, working the cases through the routed layout, its
+flow reports and a partial sign-off (clocks, electrical, slack). The cases
+found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The held-net repair ran on every net with the case analysis lifted.
+       Besides the scan-enable trees it sharpened 26 nets into the slices
+       and resized 40 cells, which took the routed report at 714.3 ps from
+       -2.8 ps to -11.6 ps on feed_word[110] into u_slice_0.
+     - high
+     - Every net outside the scan_en and test_mode trees is held during
+       the repair (commit ef8d38a). The repair then adds 12 buffers, and the
+       report at 714.3 ps reads -2.1 ps.
+     - the top's route log and routed reports, run 016
+   * - P2
+     - After the port registers' clocks are delayed, the ingress inputs
+       lose about 107 ps of hold. The clock stage's hold repair stopped at
+       its buffer limit with -19.6 ps left.
+     - medium
+     - None in the clock stage. The route stage's repair closes them, and
+       sign-off misses hold only on the eight credit inputs.
+     - sign-off of the top, run 016
+   * - P3
+     - The pending rows of clocks and electrical for B0 were removed on A0
+       figures alone.
+     - medium
+     - The B0 round was run on the new layout and signed off for clocks,
+       electrical and slack before the whole run. Both pass.
+     - partial sign-off of kmb_top_b0 at ef8d38a, run 016
+   * - P4
+     - No antenna check followed the incremental route of the repaired
+       trees.
+     - medium
+     - check_antennas follows it, with one more detailed route if any are
+       found.
+     - antenna check of the top's sign-off, run 016
+   * - P5
+     - The stages are SLVT but the gated branches start at RVT clock gates,
+       so the stages scale less from SS to FF, and the groups land 4 to
+       8 ps later against the mean at FF than at SS.
+     - low
+     - None needed. The stages stop up to 10 ps short at SS, and sign-off
+       finds the port registers within 22.4 ps of the mean at every corner.
+     - clocks check of the top's sign-off, run 016
+   * - P6
+     - Violations left after the two repair passes are only printed, and
+       the stage writes its database anyway.
+     - low
+     - None. The electrical check of sign-off judges them.
+     - electrical check of the top's sign-off, run 016
+   * - P7
+     - The project's clock-tree check counted the scan chains' end
+       registers among the port registers, which sign-off, judging func
+       mode, does not.
+     - low
+     - The check leaves the scan ports out, as the flow does.
+     - own clock-tree check, run 016
+   * - P8
+     - The trims now read extracted wires: the credit repeaters took LVT
+       and the slice registers moved against the top's mean, so the
+       specification and the integration guide gave out-of-date figures.
+     - low
+     - Specification sections 6.3 and 9 and integration section 2.1 were
+       brought up to the new layout.
+     - reading of the documents
+   * - P9
+     - The stages are decided against a 10-ps threshold on estimates, so a
+       rebuild that differs by a picosecond could add or drop a stage.
+     - low
+     - None. The flow runs at a fixed thread count.
+     - the clean rebuild of run 016 against the working build

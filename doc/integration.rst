@@ -45,8 +45,8 @@ The clock arrivals inside the builder at the slow and fast corners are listed
 below, from the ``clk_core`` and ``clk_fe`` pins, as the flow's routed report
 of run 016 gives them. Each figure is the mean of the early and late
 arrival. The pair and credit registers are in the slices, so their clock is
-the slice pin's arrival plus the slice's own insertion, which the slice's
-timing views give (184.3 ps at TT).
+the slice pin's arrival plus the slice's own insertion, as the project's
+clock-tree check reads it on the slice's sign-off parasitics.
 
 =================================== ================== ==================
 Arrival                             SS                 FF
@@ -55,16 +55,16 @@ clk_core, top registers, mean       581 ps             392 ps
 clk_core, top port registers        within 14 ps of    within 8 ps of
                                     the mean           the mean
 clk_core, slice clock pins          326 to 330 ps      232 to 236 ps
-Slice pin to slice registers, mean  234.4 ps           157.9 ps
-clk_core, slice registers           561 to 564 ps      390 to 393 ps
+Slice pin to slice registers, mean  243.6 ps           162.2 ps
+clk_core, slice registers           570 to 574 ps      394 to 398 ps
 clk_fe, top registers, mean         187 ps             112 ps
 clk_fe, top port registers          within 14 ps of    within 5 ps of
                                     the mean           the mean
 =================================== ================== ==================
 
 The registers on port paths are held near the mean, from which the port
-budgets of section 5 count. The slice registers arrive about 18 ps before
-the top's mean at SS and within 2 ps of it at FF. The Kirkbean-KMB
+budgets of section 5 count. The slice registers arrive about 10 ps before
+the top's mean at SS and about 4 ps after it at FF. The Kirkbean-KMB
 specification, section 6.3, derives why the two cannot meet at both
 corners.
 

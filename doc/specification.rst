@@ -471,8 +471,8 @@ FF. The miss stands in ``signoff/pending``.
 
 From run 016 the trims of the routed top read extracted wires, which they
 had not reached before. The credit repeaters then take LVT, all slice leaves
-SLVT, and the slice registers settle about 18 ps before the top's mean at
-SS and within 2 ps of it at FF. Sign-off reads the credit inputs 10.4 ps
+SLVT, and the slice registers settle about 10 ps before the top's mean at
+SS and about 4 ps after it at FF. Sign-off reads the credit inputs 10.4 ps
 short of setup at SS and 7.0 ps short of hold at FF.
 
 The derates on about 580 ps of insertion are the largest term. The top's
