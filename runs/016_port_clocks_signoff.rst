@@ -140,9 +140,11 @@ one configuration at a time, with the results listed below.
 Configuration  Verdict          Note
 ============== ================ ==================================================================
 kmb_slice      SIGNOFF PASS     29 passed, the record check among them
-kmb_top        not run          open on the credit inputs, which the release bar refuses
-kmb_slice_b0   not run          open on its tool rows, which the release bar refuses
-kmb_top_b0     not run          open on the credit inputs and its levels check
+kmb_top        SIGNOFF FAIL     29 passed, the record check among them; failed: slack, since the
+                                release bar counts the credit inputs' pending row as a failure
+kmb_slice_b0   not run          no session time left; open on its tool rows
+kmb_top_b0     not run          no session time left; open on the credit inputs and its levels
+                                check
 ============== ================ ==================================================================
 
 6. Not run
