@@ -186,7 +186,7 @@ signoff: gds-slice views-slice gds-top
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: scan-slice scan-top xprop timing-checks flat-timing-b0 eco-check eco-equiv views \
+own-checks: scan-slice scan-top xprop bank-access timing-checks flat-timing-b0 eco-check eco-equiv views \
     $(SLICE_BUILD)/reports/route.timing.txt $(TOP_BUILD)/reports/route_timing_A0.txt
 	python3 scripts/check_flow.py kmb_slice $(SLICE_BUILD)
 	python3 scripts/check_flow.py kmb_top $(TOP_BUILD)

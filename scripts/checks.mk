@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------
-# checks.mk  Scan shift and unknown-output checks
+# checks.mk  Scan shift, unknown-output and bank access checks
 # ----------------------------------------------------------------------
 
 include tools/sim.mk
 
-.PHONY: scan-slice scan-top xprop
+.PHONY: scan-slice scan-top xprop bank-access
 
 # ----------------------------------------------------------------------
 # Scan shift
@@ -67,3 +67,30 @@ xprop:
 	    echo "xprop random start $$seed: exit $$status"; \
 	    if [ $$status -ne 0 ]; then exit $$status; fi; \
 	done
+
+# ----------------------------------------------------------------------
+# Bank access
+# ----------------------------------------------------------------------
+
+# The tile buffer alone, with every bank macro's enable and clock checked
+# against the bench's own writes and reads. BANK_ACCESS_BAD=1 runs it on a
+# copy of the RTL with the enables held high, and the run must fail.
+BANK_ACCESS_BUILD ?= build/bank_access
+BANK_ACCESS_BAD   ?=
+BANK_ACCESS_PATCH  = tests/cases/bank_enable_stuck.patch
+BANK_ACCESS_RTL    = rtl/kmb_tile_buffer.v rtl/kmb_bank_ram.v rtl/kmb_clock_gate.v
+BANK_ACCESS_RUN    = $(if $(BANK_ACCESS_BAD),bad,good)
+BANK_ACCESS_FILES  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    models/fakeram_256x64.v $(addprefix $(if $(BANK_ACCESS_BAD),$(BANK_ACCESS_BUILD)/),$(BANK_ACCESS_RTL)) \
+    tests/tile_buffer_access_tb.sv
+
+bank-access:
+	@mkdir -p $(BANK_ACCESS_BUILD)
+	@if [ -n "$(BANK_ACCESS_BAD)" ]; then \
+	    rm -rf $(BANK_ACCESS_BUILD)/rtl && mkdir -p $(BANK_ACCESS_BUILD)/rtl && \
+	    cp $(BANK_ACCESS_RTL) $(BANK_ACCESS_BUILD)/rtl/ && \
+	    patch -p1 --batch --forward -d $(BANK_ACCESS_BUILD) -i $(CURDIR)/$(BANK_ACCESS_PATCH) || exit 1; \
+	fi
+	@$(RTL_SIM) $(BANK_ACCESS_FILES) --top tile_buffer_access_tb > $(BANK_ACCESS_BUILD)/$(BANK_ACCESS_RUN).log 2>&1; \
+	    status=$$?; grep -E "ENABLE|TILE BUFFER ACCESS" $(BANK_ACCESS_BUILD)/$(BANK_ACCESS_RUN).log; \
+	    echo "bank-access $(BANK_ACCESS_RUN) RTL: exit $$status"; exit $$status
