@@ -7,13 +7,6 @@ set corner   $::env(LIB_CORNER)
 set out_file $::env(FLAT_REPORT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# The functional constraints take the period from CORE_PERIOD_PS, with
-# the specification's 3% setup uncertainty.
-if {[info exists ::env(FLAT_PERIOD)] && $::env(FLAT_PERIOD) ne ""} {
-    set ::env(CORE_PERIOD_PS)      $::env(FLAT_PERIOD)
-    set ::env(CORE_UNCERTAINTY_PS) [format %.1f [expr {0.03 * $::env(FLAT_PERIOD)}]]
-}
-
 set_thread_count 4
 
 # ----------------------------------------------------------------------
@@ -57,9 +50,23 @@ if {[info exists ::env(FLAT_BAD)] && $::env(FLAT_BAD) eq "1"} {
 
 # The SDC goes first, because a load set after the SPEF is timed wrongly
 # until the SPEF is read again.
-set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Reference registers from the SDC's head, with their arrival at SS in
+# the top's own session
+set references {}
+set handle [open $::env(SDC_FILE)]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^#\s+(clk_\w+)\s+([0-9.]+)\s+([0-9.]+)\s+(\S+)$} $line -> clock mean arrival pin]} {
+        lappend references [list $clock $arrival $pin]
+    }
+}
+close $handle
+if {[llength $references] == 0} {
+    puts "FAIL flat_timing $mode $corner: no reference register in the head of $::env(SDC_FILE)"
+    exit 1
+}
 
 read_spef $::env(TOP_SPEF)
 foreach slice $slices {
@@ -91,8 +98,18 @@ set period [get_property [get_clocks clk_core] period]
 say [format "kmb_top flat, mode %s, corner %s, clk_core %.1f ps, %d slices" $mode $corner $period [llength $slices]]
 say [format "top SPEF   %s" $::env(TOP_SPEF)]
 say [format "slice SPEF %s" $::env(SLICE_SPEF)]
-if {[llength [info commands mean_clock_arrival]]} {
-    say [format "port delays from the mean clk_core arrival over all registers, %.1f ps" [mean_clock_arrival clk_core]]
+say [format "SDC        %s" $::env(SDC_FILE)]
+say ""
+say [format "%-10s %10s %10s  %s" "reference" "top, SS" "flat" "register clock pin"]
+foreach reference $references {
+    lassign $reference clock arrival name
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        say "FAIL flat_timing $mode $corner: reference register $name not found"
+        exit 1
+    }
+    set flat [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    say [format "%-10s %10.1f %10.1f  %s" $clock $arrival $flat $name]
 }
 say ""
 

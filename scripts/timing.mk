@@ -94,41 +94,48 @@ clock-tree-top:
 # The slice's own sign-off netlist and SPEF are used when that run read
 # the same DEF as the slice build, and this build's extraction otherwise.
 # FLAT_BAD=1 clocks u_slice_0 from the clock pin, and the run must fail.
-FLAT_TOP_NETLIST   ?= $(TOP_BUILD)/route.v
-FLAT_SLICE_NETLIST ?= $(SLICE_BUILD)/views/kmb_slice.v
-FLAT_SLICE_DEF     ?= $(SLICE_BUILD)/final.def
-FLAT_SIGNOFF       ?= build/signoff/kmb_slice
-FLAT_RUNS          ?= func:SS shift:SS func:FF shift:FF
-FLAT_B0_PERIOD     ?= 714.3
-FLAT_BAD           ?=
+#
+# The constraints are the revision's hand-off SDC, whose port delays count
+# from the top's own reference register, as at sign-off, where the slices
+# are macros. Read flat, the source constraints would take the mean over
+# the slices' registers too, about 13 ps earlier at SS than the top's.
+FLAT_TOP_NETLIST    ?= $(TOP_BUILD)/route.v
+FLAT_SLICE_NETLIST  ?= $(SLICE_BUILD)/views/kmb_slice.v
+FLAT_SLICE_DEF      ?= $(SLICE_BUILD)/final.def
+FLAT_SIGNOFF        ?= build/signoff/kmb_slice
+FLAT_RUNS           ?= func:SS shift:SS func:FF shift:FF
+FLAT_B0_TOP_DB      ?= build/kmb_top_b0/route.odb
+FLAT_B0_TOP_NETLIST ?= build/kmb_top_b0/route.v
+FLAT_BAD            ?=
 
-# $(call flat_runs,RUNS,PERIOD)
+# $(call flat_runs,RUNS,REVISION,TOP_NETLIST,TOP_SPEF)
 define flat_runs
 	@status=0; for run in $(1); do \
-	    mode=$${run%%:*}; corner=$${run##*:}; name=flat_$${mode}_$${corner}$(if $(2),_$(2)); \
+	    mode=$${run%%:*}; corner=$${run##*:}; name=flat_$${mode}_$${corner}$(if $(filter b0,$(2)),_b0); \
 	    if [ -f $(FLAT_SIGNOFF)/parasitics/$$corner.spef ] && cmp -s $(FLAT_SIGNOFF)/layout/final.def $(FLAT_SLICE_DEF); then \
 	        slice_netlist=$(FLAT_SIGNOFF)/layout/final.v; slice_spef=$(FLAT_SIGNOFF)/parasitics/$$corner.spef; \
 	    else \
 	        slice_netlist=$(FLAT_SLICE_NETLIST); slice_spef=$(TIMING_BUILD)/kmb_slice.spef; \
 	    fi; \
-	    $(call timing_verdict,FLAT_MODE=$$mode LIB_CORNER=$$corner FLAT_PERIOD=$(2) $(if $(FLAT_BAD),FLAT_BAD=1) \
-	        TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(TIMING_BUILD)/kmb_top.spef \
-	        SLICE_NETLIST=$$slice_netlist SLICE_SPEF=$$slice_spef SDC_FILE=constraints/kmb_top_$$mode.sdc \
+	    $(call timing_verdict,FLAT_MODE=$$mode LIB_CORNER=$$corner $(if $(FLAT_BAD),FLAT_BAD=1) \
+	        TOP_NETLIST=$(3) TOP_SPEF=$(4) \
+	        SLICE_NETLIST=$$slice_netlist SLICE_SPEF=$$slice_spef SDC_FILE=$(VIEW_ROOT)/$(2)/kmb_top_$$mode.sdc \
 	        FLAT_REPORT=$(TIMING_BUILD)/$$name.txt $(PNR) scripts/flat_timing.tcl,$\
 	        $(TIMING_BUILD)/$$name.txt,$(TIMING_BUILD)/$$name.log,flat_timing $$mode $$corner); \
 	done; exit $$status
 endef
 
-flat-timing:
+flat-timing: views-a0
 	$(call write_spef,$(TIMING_TOP_DB),kmb_top)
 	$(call write_spef,$(TIMING_SLICE_DB),kmb_slice)
-	$(call flat_runs,$(FLAT_RUNS),)
+	$(call flat_runs,$(FLAT_RUNS),a0,$(FLAT_TOP_NETLIST),$(TIMING_BUILD)/kmb_top.spef)
 
-# B0's period, setup in functional mode at the slow corner
-flat-timing-b0:
-	$(call write_spef,$(TIMING_TOP_DB),kmb_top)
+# B0's period, setup in functional mode at the slow corner. The B0 slice
+# is the A0 one unless a round changed it.
+flat-timing-b0: views-b0
+	$(call write_spef,$(FLAT_B0_TOP_DB),kmb_top_b0)
 	$(call write_spef,$(TIMING_SLICE_DB),kmb_slice)
-	$(call flat_runs,func:SS,$(FLAT_B0_PERIOD))
+	$(call flat_runs,func:SS,b0,$(FLAT_B0_TOP_NETLIST),$(TIMING_BUILD)/kmb_top_b0.spef)
 
 # ----------------------------------------------------------------------
 # Latency
