@@ -73,8 +73,9 @@ xprop:
 # ----------------------------------------------------------------------
 
 # The tile buffer alone, with every bank macro's enable and clock checked
-# against the bench's own writes and reads. BANK_ACCESS_BAD=1 runs it on a
-# copy of the RTL with the enables held high, and the run must fail.
+# against the bench's own writes and reads. A run passes only with the
+# bench's PASS line. BANK_ACCESS_BAD=1 runs it on a copy of the RTL with
+# the enables held high, and the bench must fail.
 BANK_ACCESS_BUILD ?= build/bank_access
 BANK_ACCESS_BAD   ?=
 BANK_ACCESS_PATCH  = tests/cases/bank_enable_stuck.patch
@@ -93,4 +94,5 @@ bank-access:
 	fi
 	@$(RTL_SIM) $(BANK_ACCESS_FILES) --top tile_buffer_access_tb > $(BANK_ACCESS_BUILD)/$(BANK_ACCESS_RUN).log 2>&1; \
 	    status=$$?; grep -E "ENABLE|TILE BUFFER ACCESS" $(BANK_ACCESS_BUILD)/$(BANK_ACCESS_RUN).log; \
+	    grep -qx "TILE BUFFER ACCESS PASS" $(BANK_ACCESS_BUILD)/$(BANK_ACCESS_RUN).log || status=1; \
 	    echo "bank-access $(BANK_ACCESS_RUN) RTL: exit $$status"; exit $$status
