@@ -98,7 +98,7 @@ clock-tree-top:
 # The constraints are the revision's hand-off SDC, whose port delays count
 # from the top's own reference register, as at sign-off, where the slices
 # are macros. Read flat, the source constraints would take the mean over
-# the slices' registers too, about 13 ps earlier at SS than the top's.
+# the slices' registers too, about 12 ps earlier at SS than the top's.
 FLAT_TOP_NETLIST    ?= $(TOP_BUILD)/route.v
 FLAT_SLICE_NETLIST  ?= $(SLICE_BUILD)/views/kmb_slice.v
 FLAT_SLICE_DEF      ?= $(SLICE_BUILD)/final.def
@@ -106,6 +106,7 @@ FLAT_SIGNOFF        ?= build/signoff/kmb_slice
 FLAT_RUNS           ?= func:SS shift:SS func:FF shift:FF
 FLAT_B0_TOP_DB      ?= build/kmb_top_b0/route.odb
 FLAT_B0_TOP_NETLIST ?= build/kmb_top_b0/route.v
+FLAT_B0_SLICE_DEF   ?= build/kmb_slice_b0/final.def
 FLAT_BAD            ?=
 
 # $(call flat_runs,RUNS,REVISION,TOP_NETLIST,TOP_SPEF)
@@ -125,14 +126,21 @@ define flat_runs
 	done; exit $$status
 endef
 
-flat-timing: views-a0
+# Only the SDC files are made here, which read the layouts as they stand.
+flat_sdc = $(MAKE) --no-print-directory VIEW_REV=$(1) $(foreach mode,$(2),$(VIEW_ROOT)/$(1)/kmb_top_$(mode).sdc)
+
+flat-timing:
+	$(call flat_sdc,a0,func shift)
 	$(call write_spef,$(TIMING_TOP_DB),kmb_top)
 	$(call write_spef,$(TIMING_SLICE_DB),kmb_slice)
 	$(call flat_runs,$(FLAT_RUNS),a0,$(FLAT_TOP_NETLIST),$(TIMING_BUILD)/kmb_top.spef)
 
-# B0's period, setup in functional mode at the slow corner. The B0 slice
-# is the A0 one unless a round changed it.
-flat-timing-b0: views-b0
+# B0's period, setup in functional mode at the slow corner. The slice is
+# read from A0, so the run stops if a B0 round has changed it.
+flat-timing-b0:
+	@cmp -s $(FLAT_SLICE_DEF) $(FLAT_B0_SLICE_DEF) || \
+	    { echo "FAIL flat_timing b0: $(FLAT_B0_SLICE_DEF) differs from $(FLAT_SLICE_DEF), whose slice this check reads"; exit 1; }
+	$(call flat_sdc,b0,func)
 	$(call write_spef,$(FLAT_B0_TOP_DB),kmb_top_b0)
 	$(call write_spef,$(TIMING_SLICE_DB),kmb_slice)
 	$(call flat_runs,func:SS,b0,$(FLAT_B0_TOP_NETLIST),$(TIMING_BUILD)/kmb_top_b0.spef)
