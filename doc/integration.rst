@@ -329,6 +329,14 @@ the tree at TT and FF too. The head of each file names its source, the files
 it was timed on, the revision and the periods, and gives the mean arrival
 and the reference pin's arrival of each clock at SS.
 
+Sign-off chooses its reference registers again in each corner's session, on
+its own extraction. In run 016 it took ``u_events.evt_tile_done[7]`` at SS
+and ``u_distributor.slice_stage[2]`` at FF for ``clk_core``, and its mean
+arrival at SS was 592.0 ps against the 580.9 ps of the views, so its port
+budgets at SS count from a register about 11 ps later than those of the
+standalone SDC. The flat timing check across both levels (``make
+flat-timing``) reads the standalone SDC of the revision.
+
 ``make views-check`` reads every standalone SDC in a session of its own and
 requires exactly the worst setup and hold slacks of its source.
 ``VIEW_CHECK_BAD=1`` drops the reference pins, and the check then fails.

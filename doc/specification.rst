@@ -473,7 +473,14 @@ From run 016 the trims of the routed top read extracted wires, which they
 had not reached before. The credit repeaters then take LVT, all slice leaves
 SLVT, and the slice registers settle about 10 ps before the top's mean at
 SS and about 4 ps after it at FF. Sign-off reads the credit inputs 10.4 ps
-short of setup at SS and 7.0 ps short of hold at FF.
+short of setup at SS and 6.5 ps short of hold at FF. Its worst setup path
+launches from the reference register ``u_events.evt_tile_done[7]`` at
+630.4 ps (late, SS) and captures at the slice pin at 311.0 ps (early), two
+clock branches that part at the trunk's root, so the derates take about
+46 ps of the window. The flat check on the views' constraints reads 0.2 ps
+short of setup and 7.3 ps short of hold (run 017). Sign-off's extraction
+puts the top's mean arrival 11 ps later, and with it the reference
+register, which costs setup about as much.
 
 The derates on about 580 ps of insertion are the largest term. The top's
 registers sit there because the tree builder balances them against the
