@@ -6,6 +6,21 @@ source flow/kmb_top/setup.tcl
 read_db $build_dir/place.odb
 read_modes {slow fast}
 set_wire_models
+
+# Clock gates
+# The gates come from the RTL as the kit's RVT ICGx1, which the repairs
+# may not resize. Driving a tree root, such a gate took 45 to 49 ps at SS
+# against 19 to 24 ps at FF (run 017), about 2.2 times, where the rest of
+# the clock paths slow 1.4 to 1.8 times. Most of the top's registers sit
+# behind gates, so they moved about 12 ps more from FF to SS than the
+# slice registers did, and the south window lost as much (specification
+# 6.3). Each gate becomes an SLVT ICGx2 here, ahead of the cell limits
+# that keep the repairs off the gates.
+set gate_master ICGx2_ASAP7_75t_SL
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+foreach gate $gates { replace_cell $gate $gate_master }
+puts "clock gates: [llength $gates] now $gate_master"
+
 set_dont_use $dont_use_cells
 
 # The trunk runs along the north strip on M5 to M7, so clock wires are
@@ -43,7 +58,8 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 set tree_nets [concat $tap_nets [gated_clock_nets] clk_fe]
-top_clock_trees {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} BUFx16f_ASAP7_75t_SL -clk_nets $tree_nets
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+top_clock_trees $tree_buffers BUFx16f_ASAP7_75t_SL -clk_nets $tree_nets
 
 set ::clock_tree_built 1
 read_modes_again
@@ -78,7 +94,7 @@ for {set round 0} {$round < 3} {incr round} {
     if {abs($correction) <= 3.0} break
     set slice_lag [expr {$slice_lag - $correction}]
     set_clock_latency $slice_lag $slice_clock_pins
-    top_clock_trees {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} BUFx16f_ASAP7_75t_SL -clk_nets $tree_nets
+    top_clock_trees $tree_buffers BUFx16f_ASAP7_75t_SL -clk_nets $tree_nets
     read_modes_again
     estimate_parasitics -placement
 }

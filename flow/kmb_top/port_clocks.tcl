@@ -11,7 +11,8 @@
 # on clk_fe). Their leaves get buffer stages in front of them, one stage
 # at a time, until they reach the mean at SS. The stages use the tree's
 # own SLVT buffers, so that they scale with the gated branches from
-# corner to corner.
+# corner to corner. All stages are BUFx12f, which add about 12 ps each at
+# SS, less than the BUFx2's 15, so the registers stop nearer the mean.
 
 # Data ports: neither clocks nor the held test inputs, the scan ports or
 # the asynchronous resets, whose paths the constraints bound apart.
@@ -71,7 +72,7 @@ proc port_group_arrival {pins scene} {
 
 # Delays the port registers of a clock towards its mean at SS. Each leaf
 # net's port registers get stages while a stage brings them nearer the
-# mean; the stage that drives the registers is sized by their count.
+# mean.
 proc delay_port_clocks {clock {most_stages 10}} {
     set pins [port_register_pins $clock]
     if {![llength $pins]} { error "port_clocks: $clock has no registers on port paths" }
@@ -80,7 +81,7 @@ proc delay_port_clocks {clock {most_stages 10}} {
     set added 0
     dict for {net group} $groups {
         set count [llength $group]
-        set master [expr {$count <= 8 ? "BUFx4_ASAP7_75t_SL" : ($count <= 20 ? "BUFx8_ASAP7_75t_SL" : "BUFx12f_ASAP7_75t_SL")}]
+        set master BUFx12f_ASAP7_75t_SL
         # The first stage drives the registers; each later one is put in
         # front of the chain's head, where it drives one buffer.
         set head ""
@@ -96,7 +97,7 @@ proc delay_port_clocks {clock {most_stages 10}} {
                 set cell $master
             } else {
                 set loads [get_pins -of_objects [get_cells $head] -filter "direction == input"]
-                set cell BUFx2_ASAP7_75t_SL
+                set cell BUFx12f_ASAP7_75t_SL
             }
             set buffer [insert_buffer -buffer_cell $cell -load_pins $loads \
                 -buffer_name port_clock_delay -net_name port_clock_delay]

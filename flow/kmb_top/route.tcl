@@ -124,10 +124,15 @@ proc trim_slice_clocks {pins} {
 
 # The repeaters keep their size and place. Each takes the threshold
 # voltage that leaves the most of its worse slack, setup or hold, so the
-# routes stay as they are.
+# routes stay as they are. The credit repeaters stay SLVT, since their
+# setup at SS and hold at FF are close together. A BUFx8 slows 1.84
+# times from FF to SS in SLVT, 2.0 in LVT and 2.2 in RVT, so SLVT leaves
+# the credit inputs the widest window, and the slice clocks place them
+# in it (specification 6.3).
 proc balance_repeaters {} {
     set changed 0
     foreach cell [get_cells repeater_pair*] {
+        if {[string match *_credit [get_name $cell]]} continue
         set pin [get_pins -of_objects $cell -filter "direction == output"]
         set start [get_property $cell ref_name]
         regsub {_(R|L|SL)$} $start {} stem

@@ -3,9 +3,12 @@
 # ----------------------------------------------------------------------
 
 # The trunk runs from the clk_core pin along the north strip as a
-# balanced binary tree of SLVT BUFx24: root, two halves, four slice
-# pairs and eight taps, one above each slice clock pin, with repeaters
-# at most 100 um apart. Each tap drives its slice's clock pin and the
+# balanced binary tree of SLVT buffers: a BUFx24 root, which drives both
+# halves, then BUFx12f for the two halves, four slice pairs and eight
+# taps, one above each slice clock pin, with repeaters at most 100 um
+# apart. A 100-um stage of BUFx12f took about 32 ps at SS against 38 ps
+# for a BUFx24 (run 018), and every picosecond of insertion costs the
+# south window its derates (specification 6.3). Each tap drives its slice's clock pin and the
 # top's clock sinks nearest that slice, so the top's registers share the
 # slice's trunk and scale with it from corner to corner. The tree
 # builder then works below the taps only.
@@ -44,7 +47,7 @@ proc build_clock_trunk {clock_port trunk_y} {
     set db    [ord::get_db]
     set block [ord::get_db_block]
     set root_master   [$db findMaster BUFx24_ASAP7_75t_SL]
-    set branch_master [$db findMaster BUFx24_ASAP7_75t_SL]
+    set branch_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 
     # Slice clock pins, west to east
     set pins {}
