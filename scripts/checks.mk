@@ -10,11 +10,13 @@ include tools/sim.mk
 # Scan shift
 # ----------------------------------------------------------------------
 
-# Any layout database with the chains stitched will do (place onward).
+# The routed databases are flushed, so that the clock gates, repairs and
+# hold buffers of the last stage sit in the chains. Any database from
+# placement on will do.
 # SCAN_BAD=N bypasses one register of chain N, and the run must fail.
 SCAN_BUILD         ?= build/scan
-SCAN_SLICE_DB      ?= $(SLICE_BUILD)/place.odb
-SCAN_TOP_DB        ?= $(TOP_BUILD)/place.odb
+SCAN_SLICE_DB      ?= $(SLICE_BUILD)/route.odb
+SCAN_TOP_DB        ?= $(TOP_BUILD)/route.odb
 SCAN_SLICE_NETLIST ?= $(SCAN_BUILD)/kmb_slice.v
 SCAN_TOP_NETLIST   ?= $(SCAN_BUILD)/kmb_top.v
 SCAN_SLICE_CHAINS  ?= $(SLICE_BUILD)/scan_chains.txt
