@@ -286,6 +286,55 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 set count [limit_violations]
 puts "held nets, after repair: $count slew or load violations on extracted wires"
 
+# ----------------------------------------------------------------------
+# Slice clock leaves on sign-off's parasitics
+# ----------------------------------------------------------------------
+
+# The trims above read the router's own extraction, which placed the
+# credit inputs of single slices up to 3 ps away from sign-off (run 018),
+# enough to miss hold at FF on one slice while others kept setup to spare.
+# The open extractor, given the kit's via resistances, writes the same
+# parasitics as sign-off, so each slice leaf is sized once more against
+# them, and the leaves that change are placed and routed as edits.
+proc size_slice_leaves {pins sizes} {
+    set changed 0
+    foreach pin $pins {
+        set leaf  [driver_cell $pin]
+        set slice [get_cells -of_objects $pin]
+        set start [get_property $leaf ref_name]
+        set best $start
+        set best_slack [slice_slack $slice]
+        foreach size $sizes {
+            foreach vt {SL L R} {
+                replace_cell $leaf ${size}_ASAP7_75t_$vt
+                set slack [slice_slack $slice]
+                if {$slack > $best_slack + 0.2} {
+                    set best ${size}_ASAP7_75t_$vt
+                    set best_slack $slack
+                }
+            }
+        }
+        replace_cell $leaf $best
+        if {$best ne $start} { incr changed }
+        puts [format "%-20s leaf %-22s worst slack %6.1f ps on sign-off's parasitics" [get_full_name $pin] $best $best_slack]
+    }
+    return $changed
+}
+
+write_def $build_dir/route_leaves.def
+exec env DEF=$build_dir/route_leaves.def SPEF_OUT=$build_dir/route_leaves.spef \
+    openroad -no_splash -threads 1 -exit flow/kmb_top/extract.tcl > $build_dir/logs/route_leaves_extract.log 2>@1
+read_spef $build_dir/route_leaves.spef
+read_modes_again
+read_spef $build_dir/route_leaves.spef
+top_open_edits
+set leaves_changed [size_slice_leaves $slice_clock_pins {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}]
+puts "slice leaves changed on sign-off's parasitics: $leaves_changed"
+top_route_edits $build_dir/reports/route_drc.rpt
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_modes_again
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
 # Registers on port paths against the mean clock arrival
 source flow/kmb_top/port_clocks.tcl
 foreach clock {clk_core clk_fe} {

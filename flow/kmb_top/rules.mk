@@ -98,7 +98,7 @@ $(TOP_BUILD)/clock.odb: $(TOP_STAMPS)/clock.sum
 # Routing, repair on extracted wires and fill
 # ----------------------------------------------------------------------
 
-TOP_ROUTE := $(addprefix flow/kmb_top/,setup.tcl route.tcl port_clocks.tcl) $(TOP_HOOKS)
+TOP_ROUTE := $(addprefix flow/kmb_top/,setup.tcl route.tcl port_clocks.tcl extract.tcl) $(TOP_HOOKS)
 $(eval $(call top_stamp,route,$(TOP_BUILD)/clock.odb $(TOP_ROUTE) $(TOP_SDC) $(TOP_CORNER_VIEWS),$(TOP_FLOW_ENV) $(PNR)))
 
 route-top: $(TOP_BUILD)/route.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/route_grid.png \
