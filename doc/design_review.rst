@@ -358,3 +358,164 @@ found are listed below.
      - low
      - None. The flow runs at a fixed thread count.
      - the clean rebuild of run 016 against the working build
+
+6. Review of the top's clock cells
+==================================
+
+The swap of the top's clock gates, the BUFx12f trunk branches and port
+stages, and the SLVT credit repeaters (commit e533dc8) change the top's
+clock structure, so they were checked by a reviewer with no part in them,
+against the diff, the sign-off reports of run 018 and of run 017, the flow
+scripts and the documents. The cases found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The gate delays in the clock script's comment (52 ps at SS) were
+       not found in run 017, whose RVT gates take 44.6 to 48.5 ps at SS and
+       19.2 to 24.0 ps at FF.
+     - low
+     - The comment gives run 017's range.
+     - sign-off slack reports, runs 017 and 018
+   * - K2
+     - The port stages were said to slow less from FF to SS as BUFx12f,
+       but the reports show 1.49 for them against 1.42 to 1.47 for the
+       BUFx2 stages, and their own effect had not been measured.
+     - medium
+     - Variant 8 of run 018 put the BUFx2 stages back and lost 1.4 ps of
+       setup and 3.6 ps of hold, so the BUFx12f stages stay. The comment
+       gives their smaller step instead of a ratio.
+     - run 018, variants 7 to 9
+   * - K3
+     - The trunk's comment named BUFx16f and credited a smaller input
+       load, although BUFx12f, BUFx16f and BUFx24 have the same input
+       capacitance.
+     - low
+     - The comment gives the measured stage delays alone.
+     - reading of trunk.tcl
+   * - K4
+     - The gate swap ran after the cell limits had been set, which drew a
+       warning for each of the 19 gates.
+     - low
+     - The swap runs ahead of the cell limits.
+     - the top's clock log, run 020
+   * - H1
+     - The RTL instantiates ICGx1_ASAP7_75t_R and the netlist holds
+       ICGx2_ASAP7_75t_SL, while ``make equiv-top`` read the placed
+       netlist, from before the swap.
+     - medium
+     - The routed netlist was proved equivalent to the RTL. CI already
+       runs the check at the route stage.
+     - ``make equiv-top EQUIV_STAGE=route`` (run 018), CI
+   * - H2
+     - Case analysis and the equivalence check hold scan_en at 0, and the
+       scan check flushed the placed netlist, so the new gates' test
+       enable was not exercised.
+     - medium
+     - The scan check flushes the routed netlists of both levels (commit
+       fe2f689).
+     - ``make scan-top``, run 018 and run 020
+   * - H3
+     - Power, IR, DRC, LVS, the router's tapering of two nets at pins and
+       the B0 round had not been run on the new layout.
+     - medium
+     - None before the clean run.
+     - sign-off of kmb_top and kmb_top_b0, run 020
+   * - H4
+     - The slice pins spread by 6.6 ps at SS in the route log, against 4 ps
+       in finding T3.
+     - low
+     - None. Sign-off reads them within 4 ps at each corner, and the spread
+       is what leaves the last credit miss.
+     - run 018, ``signoff/pending``
+   * - C1
+     - The specification and the RTL named ICGx1_ASAP7_75t_R for every
+       clock gate, and the specification froze the RTL, without saying that
+       the top swaps the cell.
+     - medium
+     - Specification sections 4, 10 and 14 say so.
+     - reading of the specification
+   * - C2
+     - The specification, the integration guide, the README and
+       ``signoff/pending`` gave the old design and run 016's figures.
+     - medium
+     - Brought up to run 020.
+     - reading of the documents
+
+The leaf sizing on sign-off's parasitics (commit bbc37a3) was reviewed in
+the same way afterwards, against the experiment's layout, its sign-off
+slack and the SPEF of its extraction. The cases found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The sizing times at the flow's 714.3 ps with 21.4 ps of setup
+       uncertainty, where sign-off of both revisions uses 22.3 ps, so the
+       setup of setup-bound slices reads 0.8 to 0.9 ps better than at
+       sign-off.
+     - medium
+     - None yet. Sign-off still meets setup by 2.3 ps.
+     - sign-off of kmb_top, run 020
+   * - L2
+     - The router's extraction reads one credit input's hold 6.7 ps worse
+       than sign-off, not up to 3 ps.
+     - low
+     - The pending row of the flow's routed hold gives the larger figure.
+     - ``signoff/pending``
+   * - L3
+     - The B0 top's credit slack row was removed on A0 figures alone,
+       which repeats finding P3.
+     - medium
+     - The clean run decides, and the row returns with its figure if B0
+       misses.
+     - sign-off of kmb_top_b0, run 020
+   * - L4
+     - The B0 round repairs hold on the router's extraction, which shows
+       three credit inputs missing hold, so it could pad them and cost setup.
+     - medium
+     - None needed. The credit repeaters and their nets are held since
+       placement, so no round can add a cell on a credit route, and the
+       clock tree is frozen.
+     - sign-off of kmb_top_b0 and ``make eco-check``, run 020
+   * - L5
+     - The hold margin of 0.7 ps comes from one placement, and the stage
+       has no hold target.
+     - medium
+     - None. The clean run gave the same DEF as the experiment, but how far
+       another placement moves the figure was not measured.
+     - run 020
+   * - L6
+     - OpenROAD's extractor stands in for laypnr's after one attempt, the
+       via resistances, and is named in no stamp.
+     - medium
+     - laypnr's extraction was tried in its other engine and its four older
+       versions, with ``-exact``, and none reproduced sign-off's. The
+       versions are in ``tools/README.rst``.
+     - ``tools/README.rst``
+   * - L7
+     - No antenna check follows the routing of the edited leaves, unlike
+       the held-net edits since finding P4.
+     - low
+     - None yet. Sign-off's antenna check judges the layout.
+     - sign-off of kmb_top, run 020
+   * - L8
+     - The pending row of flat timing still cited the removed row of the
+       top's slack.
+     - low
+     - The row gives run 020's figures and cause.
+     - ``signoff/pending``
+

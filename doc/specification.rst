@@ -194,7 +194,7 @@ kmb_distributor   round-robin assignment of data packets to slices with a free
 kmb_events        registered evt_tile_done and evt_error
 kmb_sync          two-stage synchronizer
 kmb_reset_sync    reset synchronizer, asynchronous assertion, synchronous release
-kmb_clock_gate    clock gate around ICGx1_ASAP7_75t_R, test enable on scan_en
+kmb_clock_gate    clock gate around the kit's ICG cell, test enable on scan_en
 ================= ===================================================================
 
 The feed is a pipelined bus that runs along the north strip from the centre
@@ -470,28 +470,67 @@ SS, and the credit inputs miss setup by 7.1 ps at SS and hold by 7.0 ps at
 FF. The miss stands in ``signoff/pending``.
 
 From run 016 the trims of the routed top read extracted wires, which they
-had not reached before. The credit repeaters then take LVT, all slice leaves
-SLVT, and the slice registers settle about 10 ps before the top's mean at
-SS and about 4 ps after it at FF. Sign-off reads the credit inputs 10.4 ps
-short of setup at SS and 6.5 ps short of hold at FF. Its worst setup path
-launches from the reference register ``u_events.evt_tile_done[7]`` at
-630.4 ps (late, SS) and captures at the slice pin at 311.0 ps (early), two
-clock branches that part at the trunk's root, so the derates take about
-46 ps of the window. The flat check on the views' constraints reads 0.2 ps
-short of setup and 7.3 ps short of hold (run 017). Sign-off's extraction
-puts the top's mean arrival 11 ps later, and with it the reference
-register, which costs setup about as much.
+had not reached before. Sign-off then read the credit inputs 10.4 ps short
+of setup at SS and 6.5 ps short of hold at FF (run 016). Its worst setup
+path launched from the reference register ``u_events.evt_tile_done[7]`` at
+630.4 ps (late, SS) and captured at the slice pin at 311.0 ps (early), two
+clock branches that part at the trunk's root.
 
-The derates on about 580 ps of insertion are the largest term. The top's
-registers sit there because the tree builder balances them against the
-slice views' longest clock path, and the lag that the flow then puts on the
-slice pins moves both. A top tree set from the slice's measured insertion
-alone would put the top's registers near 440 ps and save about 14 ps at SS
-and 9 ps at FF, enough to close the window. A trial that hung the top's
-sinks on a delay chain at the trunk's root set the chain on estimated
-wires, and routing then moved both trees by over 100 ps (run 014). Moving
-the credit register's synchronous reset behind the flop would shorten the
-cone, but is an RTL change.
+Since setup and hold missed together, the window itself was short. Its
+width is the credit inputs' setup slack at SS plus their hold slack at FF,
+called W here, which was -16.9 ps. Moving the slice clocks changes how W is
+shared between setup and hold but not W itself. W is paid by the terms
+listed below.
+
+=================================== =============================================
+Term of W                           How the layout changes it
+=================================== =============================================
+Clock derates                       5% of the reference register's and of the
+                                    slice pin's clock path, which share no part
+                                    that a port delay can credit
+Corner scaling                      the top's register clocks slowing more from
+                                    FF to SS than the slice registers do
+Data path                           the repeater's and the slice cone's delay at
+                                    SS less their delay at FF
+=================================== =============================================
+
+Run 018 found the top's share of these terms and changed four things. The
+19 clock gates, which the RTL instantiates as RVT ICGx1, are swapped for
+SLVT ICGx2 before the trees are built, since the RVT gates slowed about
+2.2 times from FF to SS where the rest of the clock paths slow 1.4 to 1.8
+times, and most of the top's registers sit behind gates. The credit
+repeaters stay SLVT, which slows least from FF to SS of the three
+threshold voltages (a BUFx8 by 1.84 times, against 2.0 in LVT and 2.2 in
+RVT). The trunk branches are BUFx12f, about 32 ps a 100-um stage at SS
+against 38 ps for the BUFx24, which took the top's mean arrival from 592.0
+to 546.0 ps at SS. The port stages are BUFx12f (section 9). The results
+of each step are listed below, from sign-off on the same placement.
+
+===================================== ============ ============ ==========
+Layout                                Setup, SS    Hold, FF     W
+===================================== ============ ============ ==========
+Run 017                               -10.4 ps     -6.5 ps      -16.9 ps
+SLVT clock gates                      -11.4 ps     -3.3 ps      -14.7 ps
+and SLVT credit repeaters, port       -0.9 ps      -7.2 ps      -8.1 ps
+stages BUFx12f
+and BUFx12f trunk branches            +1.0 ps      -1.5 ps      -0.5 ps
+===================================== ============ ============ ==========
+
+An inverting trunk, which would have lowered the insertion further, was
+tried and dropped. Its stages are mostly wire, so its two halves came 21 ps
+apart at SS and 34 ps apart the other way at FF, which one leaf cell for
+each slice pin cannot follow.
+
+W was then still short by 0.5 ps across the slices, although each slice's
+own window was wider, because the slice pins spread by about 4 ps at each
+corner and the leaf trims read the router's own extraction, which differs
+from sign-off's by up to 3 ps a slice. The route stage therefore ends by
+extracting the routed top as sign-off does (the open extractor with the
+kit's via resistances, which gives sign-off's SPEF), sizing each slice
+leaf for the best worst slack into and out of its slice on those
+parasitics, and routing the changed leaves as edits. On the same placement
+sign-off then read setup +2.3 ps at SS and hold +0.7 ps at FF on the credit
+inputs (run 018).
 
 7. Floorplan
 ============
@@ -669,7 +708,9 @@ lower.
 
 The top builds one ``clk_core`` tree from the pin at the north centre along
 the north strip to each slice's clock pin and to its own registers, with
-SLVT buffers. Each slice clock pin is a sink with the slice's mean register
+SLVT buffers. Its trunk is built by hand as a balanced binary tree, a
+BUFx24 root and BUFx12f stages at most 100 um apart, to one tap above each
+slice, and the tree builder works below the taps. Each slice clock pin is a sink with the slice's mean register
 insertion at the slow and fast corners, which the slice's views write, so
 the top's registers are delayed by as much and stay in step with the slice
 registers. The tree builder balances against the slice view's own clock
@@ -678,9 +719,10 @@ again with the lag corrected by the measured offset of the slice registers
 against the top's mean. The correction aims at the mean of both corners and
 is bounded to three rounds, each logged. At global routing the leaf buffer
 of each slice pin is chosen again by size and threshold voltage, against the
-top's mean at both corners, and on extracted wires by threshold voltage
-alone, for the best slack into and out of its slice. Section 6.3 gives the
-result.
+top's mean at both corners, on the router's extracted wires by threshold
+voltage alone, and last by size and threshold voltage on parasitics
+extracted as sign-off extracts them, each time for the best slack into and
+out of its slice. Section 6.3 gives the result.
 
 Inside the slice, the clock reaches the macros' clock pins 40 to 60 ps ahead
 of the registers at SS, by design. This offset pays for the macros' 50-ps
@@ -697,12 +739,11 @@ budgets count from. The registers on port paths are ungated and hang on the
 taps, and in run 015 they came 133 ps (``clk_core``) and 107 ps
 (``clk_fe``) ahead of that mean at SS, against a limit of 5% of the period.
 After the tree, each leaf net of port registers is given buffer stages in
-front of its registers until they reach the mean at SS. The stage next to
-the registers is an SLVT buffer sized to their number, and BUFx2 stages go
-in front of it. All are SLVT like the gated branches, so they scale with
-them from corner to corner, and they are held against later repair. In run
-016 this took 203 stages, and sign-off finds every port register within
-22 ps of the mean.
+front of its registers until they reach the mean at SS. Every stage is an
+SLVT BUFx12f of about 12 ps at SS, which lets the registers stop nearer the
+mean than the 15-ps BUFx2 stages of run 016 did, and the stages are held
+against later repair. In run 018 this took 96 stages on ``clk_core``, and
+sign-off finds every port register within 24.8 ps of the mean.
 
 ``clk_fe`` has its own small tree at the centre of the north strip. In mode
 ``shift`` both trees run at 200 MHz.
@@ -728,7 +769,11 @@ Stitching                  by location
 The slice has its scan ports in the RTL, with the outputs tied low until scan
 insertion. The top connects the slice chains and its own to the west pins in
 the order given in the interface specification, section 2. Clock gates are
-``ICGx1_ASAP7_75t_R`` cells behind ``kmb_clock_gate``, with the test enable
+kit cells behind ``kmb_clock_gate``, which the RTL gives as
+``ICGx1_ASAP7_75t_R``. The slice's repairs resize them, and the top swaps
+them for ``ICGx2_ASAP7_75t_SL`` before its trees (section 6.3). The
+netlists stay equivalent to the RTL (``make equiv-top EQUIV_STAGE=route``)
+and the routed chains shift (``make scan-top``). The test enable is
 tied to ``scan_en`` so that every gated clock runs during shift. With
 ``test_mode`` high, the reset synchronizers hold their resets released, so
 shifting never clears a chain. Both pins are held by case analysis in every
@@ -857,4 +902,6 @@ reset synchronizer's test-mode path (run 011), and the latency checks,
 which moved from the RTL into checks that the latency run binds into the
 slice (run 012) and which no netlist contains. Any later change to
 ``rtl/`` or ``models/`` needs a reason from a report, a review or a failing
-test, and the B0 revision changes none of them.
+test, and the B0 revision changes none of them. The top's swap of its
+clock gates for SLVT ICGx2 (run 018) is a layout step, like the slice's
+resizing of its own, and leaves the RTL as it is.
