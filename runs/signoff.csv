@@ -30,19 +30,19 @@ kmb_slice_b0,wire_length_um,536531
 kmb_top,aspect_ratio,6.07719
 kmb_top,bench_cycles,4651
 kmb_top,bench_sites_per_cycle,1
-kmb_top,cell_area_um2,4793.42
+kmb_top,cell_area_um2,4568
 kmb_top,core_area_um2,366869
 kmb_top,die_area_um2,368485
 kmb_top,excepted_endpoints,1234
 kmb_top,exceptions,18
-kmb_top,hold_slack_ns,-0.0065
+kmb_top,hold_slack_ns,0.000674
 kmb_top,max_delays_ns,3.955
 kmb_top,period_ns,0.7407
 kmb_top,power_mw,312.755
-kmb_top,setup_slack_ns,-0.010384
+kmb_top,setup_slack_ns,0.002301
 kmb_top,synth_cells,11248
 kmb_top,timed_endpoints,31889
-kmb_top,wire_length_um,653295
+kmb_top,wire_length_um,649343
 kmb_top_b0,aspect_ratio,6.07719
 kmb_top_b0,bench_cycles,4651
 kmb_top_b0,bench_sites_per_cycle,1
