@@ -43,7 +43,7 @@ Scan and test mode are given in section 6.
 
 The clock arrivals inside the builder at the slow and fast corners are listed
 below, from the ``clk_core`` and ``clk_fe`` pins, as the flow's routed report
-of run 016 gives them. Each figure is the mean of the early and late
+of run 020 gives them. Each figure is the mean of the early and late
 arrival. The pair and credit registers are in the slices, so their clock is
 the slice pin's arrival plus the slice's own insertion, as the project's
 clock-tree check reads it on the slice's sign-off parasitics.
@@ -51,22 +51,23 @@ clock-tree check reads it on the slice's sign-off parasitics.
 =================================== ================== ==================
 Arrival                             SS                 FF
 =================================== ================== ==================
-clk_core, top registers, mean       581 ps             392 ps
-clk_core, top port registers        within 14 ps of    within 8 ps of
+clk_core, top registers, mean       534 ps             358 ps
+clk_core, top port registers        within 13 ps of    within 8 ps of
                                     the mean           the mean
-clk_core, slice clock pins          326 to 330 ps      232 to 236 ps
+clk_core, slice clock pins          281 to 291 ps      196 to 201 ps
 Slice pin to slice registers, mean  243.6 ps           162.2 ps
-clk_core, slice registers           570 to 574 ps      394 to 398 ps
-clk_fe, top registers, mean         187 ps             112 ps
-clk_fe, top port registers          within 14 ps of    within 5 ps of
+clk_core, slice registers           525 to 535 ps      358 to 363 ps
+clk_fe, top registers, mean         164 ps             104 ps
+clk_fe, top port registers          within 8 ps of     within 3 ps of
                                     the mean           the mean
 =================================== ================== ==================
 
 The registers on port paths are held near the mean, from which the port
-budgets of section 5 count. The slice registers arrive about 10 ps before
-the top's mean at SS and about 4 ps after it at FF. The Kirkbean-KMB
-specification, section 6.3, derives why the two cannot meet at both
-corners.
+budgets of section 5 count. The slice registers arrive up to 9 ps before
+the top's mean at SS and up to 5 ps after it at FF. Each slice pin's leaf
+is sized for the slice's own slack on sign-off's parasitics, so the pins
+are not even. The Kirkbean-KMB specification, section 6.3, derives the
+window of the south credit inputs.
 
 3. Resets
 =========
@@ -175,10 +176,9 @@ pair* out          clk_core   65%            490.7 ps        464.3 ps
 pair*_credit in    clk_core   65%            490.7 ps        464.3 ps
 ================== ========== ============== =============== ===============
 
-In run 016 the pair outputs meet these budgets, but the credit inputs miss
-setup by 10.4 ps at SS and hold by 7.0 ps at FF at sign-off, so the chip must deliver
-``pair<s>_credit`` that much sooner and hold it that much longer until the
-miss is closed. The signed-off figures are in the README's table. The resets
+In run 020 the pair outputs and the credit inputs meet these budgets at
+sign-off, the credit inputs by 2.3 ps of setup at SS and 0.7 ps of hold at
+FF. The signed-off figures are in the README's table. The resets
 are asynchronous and carry no budget.
 
 In mode ``shift`` every scan port has 30% of the 5-ns period outside, and the
@@ -330,11 +330,11 @@ it was timed on, the revision and the periods, and gives the mean arrival
 and the reference pin's arrival of each clock at SS.
 
 Sign-off chooses its reference registers again in each corner's session, on
-its own extraction. In run 016 it took ``u_events.evt_tile_done[7]`` at SS
-and ``u_distributor.slice_stage[2]`` at FF for ``clk_core``, and its mean
-arrival at SS was 592.0 ps against the 580.9 ps of the views, so its port
-budgets at SS count from a register about 11 ps later than those of the
-standalone SDC. The flat timing check across both levels (``make
+its own extraction. In run 020 its mean arrival of ``clk_core`` was 546.3
+ps at SS against the 533.5 ps of the views, so its port budgets at SS
+count from a register about 13 ps later than those of the standalone SDC.
+The views' constraints are written on the router's own extraction, which
+differs from sign-off's (``tools/README.rst``). The flat timing check across both levels (``make
 flat-timing``) reads the standalone SDC of the revision.
 
 ``make views-check`` reads every standalone SDC in a session of its own and
