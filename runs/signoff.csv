@@ -46,17 +46,17 @@ kmb_top,wire_length_um,649343
 kmb_top_b0,aspect_ratio,6.07719
 kmb_top_b0,bench_cycles,4651
 kmb_top_b0,bench_sites_per_cycle,1
-kmb_top_b0,cell_area_um2,4793.45
+kmb_top_b0,cell_area_um2,4568.12
 kmb_top_b0,core_area_um2,366869
 kmb_top_b0,die_area_um2,368485
 kmb_top_b0,excepted_endpoints,1234
 kmb_top_b0,exceptions,18
-kmb_top_b0,hold_slack_ns,-0.00649
+kmb_top_b0,hold_slack_ns,0.000473
 kmb_top_b0,max_delays_ns,3.2143
 kmb_top_b0,period_ns,0.7143
 kmb_top_b0,power_mw,317.641
-kmb_top_b0,setup_slack_ns,-0.010384
+kmb_top_b0,setup_slack_ns,0.002364
 kmb_top_b0,synth_cells,11248
 kmb_top_b0,timed_endpoints,31889
-kmb_top_b0,touched_share,0.000242844
-kmb_top_b0,wire_length_um,653328
+kmb_top_b0,touched_share,0.000161322
+kmb_top_b0,wire_length_um,649334
