@@ -432,9 +432,9 @@ scripts and the documents. The cases found are listed below.
      - The slice pins spread by 6.6 ps at SS in the route log, against 4 ps
        in finding T3.
      - low
-     - None. Sign-off reads them within 4 ps at each corner, and the spread
-       is what leaves the last credit miss.
-     - run 018, ``signoff/pending``
+     - Each leaf is now sized for its own slice on sign-off's parasitics
+       (commit bbc37a3), so the pins are no longer meant to be even.
+     - runs 018 and 020
    * - C1
      - The specification and the RTL named ICGx1_ASAP7_75t_R for every
        clock gate, and the specification froze the RTL, without saying that

@@ -879,10 +879,11 @@ The second is the compaction behind it. On the routed A0 slice of run 013,
 before any round, the query read has +79.2 ps and the compaction +53.1 ps of
 setup slack at 714.3 ps.
 
-The south credit miss (section 6.3) cannot be mended by an ECO. The
-repeaters are the only cells of the top on those routes, and the miss is set
-by the clock arrivals at the slice pins and the top's registers, which the
-frozen clock tree fixes.
+The south credit inputs (section 6.3) cannot be mended by an ECO. The
+repeaters are the only cells of the top on those routes, and their window is
+set by the clock arrivals at the slice pins and the top's registers, which
+the frozen clock tree fixes. B0 therefore inherits A0's leaves, and the
+credit inputs met at both revisions in run 020.
 
 13. Results
 ===========
