@@ -104,6 +104,8 @@ $(SLICE_BUILD)/route.odb: $(STAMPS)/route.sum
 
 VIEW_CORNERS := SS TT FF
 SLICE_LEF    := $(SLICE_BUILD)/views/kmb_slice.lef
+# Extraction as sign-off's, for views, reports and the top's leaves
+SIGNOFF_RC   := flow/common/parasitics.tcl flow/common/extract.tcl
 SLICE_LIB    := $(SLICE_BUILD)/views/kmb_slice_SS.lib
 export SLICE_LEF SLICE_LIB
 
@@ -111,7 +113,7 @@ views-slice: $(foreach corner,$(VIEW_CORNERS),$(SLICE_BUILD)/views/kmb_slice_$(c
 
 # Each corner's view is written in a session of its own, at the sign-off
 # period and without the port drivers.
-$(SLICE_BUILD)/views/kmb_slice_%.lib: $(SLICE_BUILD)/route.odb flow/kmb_slice/views.tcl
+$(SLICE_BUILD)/views/kmb_slice_%.lib: $(SLICE_BUILD)/route.odb flow/kmb_slice/views.tcl $(SIGNOFF_RC)
 	@mkdir -p $(LOGS)
 	BUILD_DIR=$(SLICE_BUILD) SDC_FILE=constraints/kmb_slice_func.sdc KMB_NO_DRIVERS=1 LIB_CORNER=$* \
 	    $(PNR) flow/kmb_slice/views.tcl > $(LOGS)/views_$*.log 2>&1

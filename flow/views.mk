@@ -142,16 +142,18 @@ $(VIEW_DIR)/kmb_top.v: $(VIEW_STAMPS)/netlist.sum
 # Each corner is written in a session of its own at the revision's
 # period, with the slice's view of the same corner and without the port
 # drivers.
-TOP_VIEW_SCRIPTS := flow/kmb_top/views.tcl flow/common/platform.tcl constraints/kmb_top_func.sdc /opt/signoff/sdc.tcl
+TOP_VIEW_SCRIPTS := flow/kmb_top/views.tcl flow/common/platform.tcl constraints/kmb_top_func.sdc /opt/signoff/sdc.tcl \
+    flow/common/parasitics.tcl flow/common/extract.tcl
 $(foreach corner,$(VIEW_LIB_CORNERS),$(eval $(call view_stamp,lib_$(corner),\
-    $(VIEW_TOP)/route.odb $(VIEW_DIR)/kmb_slice_$(corner).lib $(TOP_VIEW_SCRIPTS),$(PNR) $(VIEW_ENV))))
-$(foreach corner,$(VIEW_LIB_CORNERS),$(eval $(VIEW_STAMPS)/lib_$(corner).sum: $(VIEW_DIR)/kmb_slice_$(corner).lib))
+    $(VIEW_TOP)/route.odb $(VIEW_DIR)/kmb_slice_$(corner).lib $(VIEW_DIR)/kmb_slice.lef $(TOP_VIEW_SCRIPTS),$(PNR) $(VIEW_ENV))))
+$(foreach corner,$(VIEW_LIB_CORNERS),$(eval $(VIEW_STAMPS)/lib_$(corner).sum: $(VIEW_DIR)/kmb_slice_$(corner).lib $(VIEW_DIR)/kmb_slice.lef))
 
 $(VIEW_DIR)/kmb_top_%.lib: $(VIEW_STAMPS)/lib_%.sum
 	@mkdir -p $(@D) $(VIEW_LOGS)
 	$(call view_run,$(VIEW_LOGS)/lib_$*.log,$\
 	    $(VIEW_ENV) TOP_BUILD=$(VIEW_TOP) LIB_CORNER=$(call view_corner,$*) KMB_NO_DRIVERS=1 $\
 	    SLICE_CORNER_LIB=$(VIEW_DIR)/kmb_slice_$*.lib VIEW_LIB=$@ $\
+	    SLICE_LEF=$(VIEW_DIR)/kmb_slice.lef VIEW_SPEF_WORK=$(VIEW_WORK) $\
 	    $(PNR) flow/kmb_top/views.tcl,$@)
 
 # ----------------------------------------------------------------------
@@ -161,16 +163,19 @@ $(VIEW_DIR)/kmb_top_%.lib: $(VIEW_STAMPS)/lib_%.sum
 # Sign-off times every ASAP7 corner on the kit's one extraction rule set,
 # so one SPEF a level serves SS, TT and FF. The top's file is read with
 # the slice's for each u_slice_s instance (read_spef -path).
-VIEW_SPEF := scripts/write_spef.tcl scripts/port_nets.tcl $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-$(eval $(call view_stamp,kmb_top_spef,$(VIEW_TOP)/route.odb $(VIEW_SPEF),$(PNR)))
+VIEW_SPEF := scripts/write_spef.tcl scripts/port_nets.tcl $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+    flow/common/parasitics.tcl flow/common/extract.tcl
+$(eval $(call view_stamp,kmb_top_spef,$(VIEW_TOP)/route.odb $(VIEW_DIR)/kmb_slice.lef $(VIEW_SPEF),$(PNR)))
 $(eval $(call view_stamp,kmb_slice_spef,$(VIEW_SLICE)/route.odb $(VIEW_SPEF),$(PNR)))
+$(VIEW_STAMPS)/kmb_top_spef.sum: $(VIEW_DIR)/kmb_slice.lef
 
 view_database = $(if $(filter kmb_top%,$(1)),$(VIEW_TOP),$(VIEW_SLICE))/route.odb
 
 $(VIEW_DIR)/%.spef: $(VIEW_STAMPS)/%_spef.sum
 	@mkdir -p $(@D) $(VIEW_LOGS)
 	$(call view_run,$(VIEW_LOGS)/$*_spef.log,$\
-	    DATABASE=$(call view_database,$*) SPEF_OUT=$@ $(PNR) scripts/write_spef.tcl,$@)
+	    DATABASE=$(call view_database,$*) SPEF_OUT=$@ SPEF_WORK=$(VIEW_WORK) SLICE_LEF=$(VIEW_DIR)/kmb_slice.lef $\
+	    $(PNR) scripts/write_spef.tcl,$@)
 
 # ----------------------------------------------------------------------
 # Standalone constraints

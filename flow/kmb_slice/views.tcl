@@ -5,16 +5,19 @@
 # Run once for each corner (LIB_CORNER), each in a session of its own:
 # with several corners loaded every view gets the slow clock-to-output.
 # The constraints are read without drivers (KMB_NO_DRIVERS), which would
-# otherwise be counted into every arc.
+# otherwise be counted into every arc. The wires are extracted as
+# sign-off extracts them: the layout tool's own extraction put the
+# slice's clock about 3 ps early against them at FF, which the top then
+# read as hold margin at the slice's pins (runs/021_signoff_parasitics.rst).
 
 set previous_step route
 set ::clock_tree_built 1
 source flow/common/open.tcl
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-
+source flow/common/parasitics.tcl
 set view_dir $build_dir/views
 file mkdir $view_dir
+read_spef [extract_as_signoff $view_dir/work/kmb_slice_$lib_corner.spef]
 write_timing_model -library_name kmb_slice_$lib_corner $view_dir/kmb_slice_$lib_corner.lib
 # Mean clock arrival at the registers, against which the top balances
 # its own registers

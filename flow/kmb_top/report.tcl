@@ -18,8 +18,11 @@ if {$stage in {clock route}} {
 read_modes $corners
 set_wire_models
 if {$stage eq "route"} {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    source flow/common/parasitics.tcl
+    set spef_file [extract_as_signoff $build_dir/reports/route_$tag.spef]
+    read_spef $spef_file
     read_modes_again
+    read_spef $spef_file
 } else {
     estimate_parasitics -placement
 }

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source flow/kmb_top/setup.tcl
+source flow/common/parasitics.tcl
 read_db $build_dir/clock.odb
 set ::clock_tree_built 1
 read_modes {slow fast}
@@ -321,9 +322,7 @@ proc size_slice_leaves {pins sizes} {
     return $changed
 }
 
-write_def $build_dir/route_leaves.def
-exec env DEF=$build_dir/route_leaves.def SPEF_OUT=$build_dir/route_leaves.spef \
-    openroad -no_splash -threads 1 -exit flow/kmb_top/extract.tcl > $build_dir/logs/route_leaves_extract.log 2>@1
+extract_as_signoff $build_dir/route_leaves.spef
 read_spef $build_dir/route_leaves.spef
 read_modes_again
 read_spef $build_dir/route_leaves.spef
@@ -331,9 +330,12 @@ top_open_edits
 set leaves_changed [size_slice_leaves $slice_clock_pins {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}]
 puts "slice leaves changed on sign-off's parasitics: $leaves_changed"
 top_route_edits $build_dir/reports/route_drc.rpt
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# The stage's last figures on sign-off's parasitics
+extract_as_signoff $build_dir/route_final.spef
+read_spef $build_dir/route_final.spef
 read_modes_again
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_spef $build_dir/route_final.spef
 
 # Registers on port paths against the mean clock arrival
 source flow/kmb_top/port_clocks.tcl

@@ -98,7 +98,7 @@ $(TOP_BUILD)/clock.odb: $(TOP_STAMPS)/clock.sum
 # Routing, repair on extracted wires and fill
 # ----------------------------------------------------------------------
 
-TOP_ROUTE := $(addprefix flow/kmb_top/,setup.tcl route.tcl port_clocks.tcl extract.tcl) $(TOP_HOOKS)
+TOP_ROUTE := $(addprefix flow/kmb_top/,setup.tcl route.tcl port_clocks.tcl) $(TOP_HOOKS) $(SIGNOFF_RC)
 $(eval $(call top_stamp,route,$(TOP_BUILD)/clock.odb $(TOP_ROUTE) $(TOP_SDC) $(TOP_CORNER_VIEWS),$(TOP_FLOW_ENV) $(PNR)))
 
 route-top: $(TOP_BUILD)/route.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/route_grid.png \
@@ -116,7 +116,7 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/route.odb
 # Reports and pictures
 # ----------------------------------------------------------------------
 
-$(eval $(call top_stamp,report,flow/kmb_top/setup.tcl flow/kmb_top/report.tcl flow/kmb_top/image.tcl $(TOP_SDC),$(TOP_FLOW_ENV) $(PNR)))
+$(eval $(call top_stamp,report,flow/kmb_top/setup.tcl flow/kmb_top/report.tcl flow/kmb_top/image.tcl $(TOP_SDC) $(SIGNOFF_RC),$(TOP_FLOW_ENV) $(PNR)))
 
 # Timing at A0 (sign-off) and at B0 (the period that the flow repairs to)
 $(TOP_BUILD)/reports/%_timing_A0.txt: $(TOP_BUILD)/%.odb $(TOP_STAMPS)/report.sum

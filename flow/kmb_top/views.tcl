@@ -19,11 +19,15 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
-# The port budgets refer to the mean clock arrival, so the constraints
-# are read again once the wires are extracted.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# The wires are extracted as sign-off extracts them. The port budgets
+# refer to the mean clock arrival, so the constraints are read again
+# once the SPEF is in, and the SPEF after them.
+source flow/common/parasitics.tcl
+set spef_file [extract_as_signoff $::env(VIEW_SPEF_WORK)/kmb_top_$lib_corner.spef]
+read_spef $spef_file
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
+read_spef $spef_file
 
 report_worst_slack -max
 report_worst_slack -min

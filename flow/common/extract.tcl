@@ -1,12 +1,18 @@
 # ----------------------------------------------------------------------
-# extract.tcl  Parasitics of the routed top as sign-off extracts them
+# extract.tcl  Parasitics of a routed level as sign-off extracts them
 # ----------------------------------------------------------------------
+
+# Run by OpenROAD (tools/README.rst says why) on a DEF of the level:
+# DEF, SPEF_OUT, and EXTRACT_LEFS with the LEFs of the blocks that the
+# level holds besides the kit's cells and banks (the slice's, at the top).
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $::env(SLICE_LEF)
+foreach macro {fakeram_256x128 fakeram_256x64} { read_lef $platform/lef/$macro.lef }
+if {[info exists ::env(EXTRACT_LEFS)]} {
+    foreach lef $::env(EXTRACT_LEFS) { read_lef $lef }
+}
 read_def $::env(DEF)
 
 # The technology LEF gives the cuts no resistance. V1 to V8 take the
