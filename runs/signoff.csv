@@ -30,33 +30,33 @@ kmb_slice_b0,wire_length_um,536531
 kmb_top,aspect_ratio,6.07719
 kmb_top,bench_cycles,4651
 kmb_top,bench_sites_per_cycle,1
-kmb_top,cell_area_um2,4568
+kmb_top,cell_area_um2,4615.27
 kmb_top,core_area_um2,366869
 kmb_top,die_area_um2,368485
 kmb_top,excepted_endpoints,1234
 kmb_top,exceptions,18
-kmb_top,hold_slack_ns,0.000674
+kmb_top,hold_slack_ns,0.002315
 kmb_top,max_delays_ns,3.955
 kmb_top,period_ns,0.7407
 kmb_top,power_mw,312.755
-kmb_top,setup_slack_ns,0.002301
+kmb_top,setup_slack_ns,0.002914
 kmb_top,synth_cells,11248
 kmb_top,timed_endpoints,31889
-kmb_top,wire_length_um,649343
+kmb_top,wire_length_um,648173
 kmb_top_b0,aspect_ratio,6.07719
 kmb_top_b0,bench_cycles,4651
 kmb_top_b0,bench_sites_per_cycle,1
-kmb_top_b0,cell_area_um2,4568.12
+kmb_top_b0,cell_area_um2,4615.27
 kmb_top_b0,core_area_um2,366869
 kmb_top_b0,die_area_um2,368485
 kmb_top_b0,excepted_endpoints,1234
 kmb_top_b0,exceptions,18
-kmb_top_b0,hold_slack_ns,0.000473
+kmb_top_b0,hold_slack_ns,0.002315
 kmb_top_b0,max_delays_ns,3.2143
 kmb_top_b0,period_ns,0.7143
 kmb_top_b0,power_mw,317.641
-kmb_top_b0,setup_slack_ns,0.002364
+kmb_top_b0,setup_slack_ns,0.002914
 kmb_top_b0,synth_cells,11248
 kmb_top_b0,timed_endpoints,31889
-kmb_top_b0,touched_share,0.000161322
-kmb_top_b0,wire_length_um,649334
+kmb_top_b0,touched_share,3.19795e-05
+kmb_top_b0,wire_length_um,648158
