@@ -77,12 +77,13 @@ xprop:
 # The tile buffer alone, with every bank macro's enable and clock checked
 # against the bench's own writes and reads. A run passes only with the
 # bench's PASS line. BANK_ACCESS_BAD=1 runs it on a copy of the RTL with
-# the enables held high, and the bench must fail.
+# the enables held high, BANK_ACCESS_BAD=reset on one whose enables lost
+# their reset term, and the bench must fail on each.
 BANK_ACCESS_BUILD ?= build/bank_access
 BANK_ACCESS_BAD   ?=
-BANK_ACCESS_PATCH  = tests/cases/bank_enable_stuck.patch
+BANK_ACCESS_PATCH  = tests/cases/$(if $(filter reset,$(BANK_ACCESS_BAD)),bank_enable_no_reset,bank_enable_stuck).patch
 BANK_ACCESS_RTL    = rtl/kmb_tile_buffer.v rtl/kmb_bank_ram.v rtl/kmb_clock_gate.v
-BANK_ACCESS_RUN    = $(if $(BANK_ACCESS_BAD),bad,good)
+BANK_ACCESS_RUN    = $(if $(BANK_ACCESS_BAD),bad_$(BANK_ACCESS_BAD),good)
 BANK_ACCESS_FILES  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
     models/fakeram_256x64.v $(addprefix $(if $(BANK_ACCESS_BAD),$(BANK_ACCESS_BUILD)/),$(BANK_ACCESS_RTL)) \
     tests/tile_buffer_access_tb.sv

@@ -11,6 +11,7 @@ module tile_buffer_access_tb;
     localparam int  MACROS       = 2 * BANKS;
     localparam real PERIOD       = 1.0;
     localparam int  RESET_CYCLES = 8;
+    localparam int  RESET_TRAFFIC_CYCLES = 4;
     localparam int  IDLE_CYCLES  = 200;
     localparam int  MAX_REPORTS  = 10;
 
@@ -120,7 +121,7 @@ module tile_buffer_access_tb;
     // Enable checks
     // ----------------------------------------------------------------------
 
-    typedef enum {RESET, TRAFFIC, IDLE} phase_t;
+    typedef enum {RESET, TRAFFIC, RESET_TRAFFIC, IDLE} phase_t;
 
     phase_t phase = RESET;
     int     mismatches = 0;
@@ -144,7 +145,8 @@ module tile_buffer_access_tb;
             end
             for (int macro = 0; macro < MACROS; macro++)
                 if (chip_enable[macro] !== 1'b0) enabled_cycles[macro]++;
-            if (phase == RESET) reset_enables += $countbits(chip_enable, 1'b1, 1'bx, 1'bz);
+            if (phase inside {RESET, RESET_TRAFFIC})
+                reset_enables += $countbits(chip_enable, 1'b1, 1'bx, 1'bz);
             if (phase == IDLE)  idle_enables  += $countbits(chip_enable, 1'b1, 1'bx, 1'bz);
         end
     end
@@ -170,7 +172,7 @@ module tile_buffer_access_tb;
         write_address = {$urandom, $urandom, $urandom};
         write_data    = {18{$urandom}};
         read_address  = {$urandom, $urandom, $urandom};
-        if (read && query_buffer !== reading_buffer)
+        if (read && !reset && query_buffer !== reading_buffer)
             fail($sformatf("query_buffer is %b, the bench steered it to %b", query_buffer, reading_buffer));
         for (int b = 0; b < 2; b++)
             for (int k = 0; k < BANKS; k++)
@@ -274,6 +276,19 @@ module tile_buffer_access_tb;
         access(9'b000000000, 1'b0, 1'b1);
         access(9'b011111110, 1'b0, 1'b0);
         quiet(2);
+
+        // Reset taken in the middle of traffic. Under a synchronous reset
+        // the units ahead of the tile buffer still drive their last
+        // writes and reads in the first reset cycle; here the inputs stay
+        // busy for the whole span, and no bank may be enabled in it.
+        phase = RESET_TRAFFIC;
+        reset = 1'b1;
+        access(9'b111111111, 1'b0, 1'b1);
+        access(9'b101010101, 1'b1, 1'b1);
+        repeat (RESET_TRAFFIC_CYCLES - 2) access(9'b111111111, 1'b1, 1'b1);
+        reset = 1'b0;
+        phase = TRAFFIC;
+        quiet(3);
 
         // Idle
         phase = IDLE;
