@@ -532,6 +532,29 @@ parasitics, and routing the changed leaves as edits. On the same placement
 sign-off then read setup +2.3 ps at SS and hold +0.7 ps at FF on the credit
 inputs (run 018).
 
+Sign-off times each slice by its Liberty view, and the views had been
+written on the layout tool's own extraction of the slice. On sign-off's
+parasitics the slice's tree reaches the credit register later, and the
+view's hold constraint on ``pair_credit`` at FF rises from 121.9 to
+125.1 ps. Flat timing of run 020's layouts on sign-off's own parasitics
+therefore missed hold on the 8 credit inputs by 4.1 ps at FF, with setup
++6.3 ps at SS, where the top's sign-off read +0.7 ps. Since run 021 both
+levels' views, the hand-off SPEF and the flat check read parasitics
+extracted as sign-off extracts them, and the top balances its slice
+leaves against those views. The terms of W on that layout are listed
+below (run 021).
+
+=================================== ====================== ======================
+Term                                SS                     FF
+=================================== ====================== ======================
+Top's port registers, mean arrival  540.9 ps               367.0 ps
+Slice registers, mean insertion     236.1 ps               160.5 ps
+Credit inputs, flat                 setup +3.6 ps          hold +2.3 ps
+Credit inputs, sign-off (views)     setup +2.9 ps (worst   hold +2.3 ps (worst
+                                    end)                   end)
+W, flat                             +5.9 ps
+=================================== ====================== ======================
+
 7. Floorplan
 ============
 
