@@ -96,7 +96,7 @@ $(B0_SLICE_BUILD)/route.odb: $(B0_SLICE_BUILD)/stamps/eco.sum
 # Views at B0's period, each corner in a session of its own
 eco-slice-views: $(B0_SLICE_LEF) $(B0_SLICE_LIB) $(B0_SLICE_FAST)
 
-$(B0_SLICE_LEF) $(B0_SLICE_LIB) $(B0_SLICE_FAST) &: $(B0_SLICE_BUILD)/route.odb
+$(B0_SLICE_LEF) $(B0_SLICE_LIB) $(B0_SLICE_FAST) &: $(B0_SLICE_BUILD)/route.odb flow/kmb_slice/views.tcl $(SIGNOFF_RC)
 	rm -rf $(B0_SLICE_BUILD)/views
 	$(B0_MAKE) views-slice
 

@@ -35,9 +35,9 @@ if {[llength $slices] == 0} {
     exit 1
 }
 
-# FLAT_BAD=1 clocks the first slice straight from the clock pin, ahead
+# FLAT_BAD=clock clocks the first slice straight from the clock pin, ahead
 # of the top's tree, and the run must then fail.
-if {[info exists ::env(FLAT_BAD)] && $::env(FLAT_BAD) eq "1"} {
+if {[info exists ::env(FLAT_BAD)] && $::env(FLAT_BAD) eq "clock"} {
     set slice_clock [get_pins [lindex $slices 0]/clk_core]
     disconnect_pin [get_nets -of_objects $slice_clock] $slice_clock
     connect_pin clk_core $slice_clock
@@ -68,9 +68,34 @@ if {[llength $references] == 0} {
     exit 1
 }
 
+# FLAT_BAD=parasitics leaves the first slice without its SPEF, and the
+# run must then fail on the unannotated nets.
 read_spef $::env(TOP_SPEF)
 foreach slice $slices {
+    if {[info exists ::env(FLAT_BAD)] && $::env(FLAT_BAD) eq "parasitics" && $slice eq [lindex $slices 0]} continue
     read_spef -path $slice $::env(SLICE_SPEF)
+}
+
+# Every driver with a load must have its wire from the SPEF. Outputs
+# left open, such as the unused carries of half adders, have none.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated {}
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {[llength $net] == 0} continue
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net]] > 0} {
+        lappend unannotated $name
+    }
+}
+if {[llength $unannotated] > 0} {
+    set message "FAIL flat_timing $mode $corner: [llength $unannotated] loaded drivers without parasitics, such as [lrange $unannotated 0 4]"
+    puts $message
+    set handle [open $out_file w]
+    puts $handle $message
+    close $handle
+    exit 1
 }
 
 # ----------------------------------------------------------------------

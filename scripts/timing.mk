@@ -36,7 +36,8 @@ vt-share-top:
 # ----------------------------------------------------------------------
 
 # The databases are read as they stand and never rebuilt from here, so
-# each check extracts its level afresh (a few seconds).
+# each check extracts its level afresh, into files of its own, since
+# make may run the checks side by side.
 TIMING_SLICE_DB ?= $(SLICE_BUILD)/route.odb
 TIMING_TOP_DB   ?= $(TOP_BUILD)/route.odb
 
@@ -69,19 +70,19 @@ CLOCK_ENV      = $(if $(CLOCK_BAD),CLOCK_BAD=1)
 clock-tree: clock-tree-slice clock-tree-top
 
 clock-tree-slice:
-	$(call write_spef,$(TIMING_SLICE_DB),kmb_slice)
+	$(call write_spef,$(TIMING_SLICE_DB),clock_kmb_slice)
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 	    $(call timing_verdict,LEVEL=kmb_slice LIB_CORNER=$$corner DATABASE=$(TIMING_SLICE_DB) \
-	        SDC_FILE=constraints/kmb_slice_func.sdc SPEF_FILE=$(TIMING_BUILD)/kmb_slice.spef $(CLOCK_ENV) \
+	        SDC_FILE=constraints/kmb_slice_func.sdc SPEF_FILE=$(TIMING_BUILD)/clock_kmb_slice.spef $(CLOCK_ENV) \
 	        CLOCK_REPORT=$(TIMING_BUILD)/clock_kmb_slice_$$corner.txt $(PNR) scripts/clock_tree.tcl,$\
 	        $(TIMING_BUILD)/clock_kmb_slice_$$corner.txt,$(TIMING_BUILD)/clock_kmb_slice_$$corner.log,clock_tree kmb_slice $$corner); \
 	done; exit $$status
 
 clock-tree-top:
-	$(call write_spef,$(TIMING_TOP_DB),kmb_top)
+	$(call write_spef,$(TIMING_TOP_DB),clock_kmb_top)
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 	    $(call timing_verdict,LEVEL=kmb_top LIB_CORNER=$$corner DATABASE=$(TIMING_TOP_DB) \
-	        SDC_FILE=constraints/kmb_top_func.sdc SPEF_FILE=$(TIMING_BUILD)/kmb_top.spef $(CLOCK_ENV) ASYNC_PORTS="$(TOP_ASYNC)" \
+	        SDC_FILE=constraints/kmb_top_func.sdc SPEF_FILE=$(TIMING_BUILD)/clock_kmb_top.spef $(CLOCK_ENV) ASYNC_PORTS="$(TOP_ASYNC)" \
 	        SLICE_CORNER_LIB=$(SLICE_BUILD)/views/kmb_slice_$$corner.lib \
 	        CLOCK_REPORT=$(TIMING_BUILD)/clock_kmb_top_$$corner.txt $(PNR) scripts/clock_tree.tcl,$\
 	        $(TIMING_BUILD)/clock_kmb_top_$$corner.txt,$(TIMING_BUILD)/clock_kmb_top_$$corner.log,clock_tree kmb_top $$corner); \
@@ -93,7 +94,8 @@ clock-tree-top:
 
 # The slice's own sign-off netlist and SPEF are used when that run read
 # the same DEF as the slice build, and this build's extraction otherwise.
-# FLAT_BAD=1 clocks u_slice_0 from the clock pin, and the run must fail.
+# FLAT_BAD=1 clocks u_slice_0 from the clock pin, FLAT_BAD=parasitics
+# leaves it without its SPEF, and the run must fail on either.
 #
 # The constraints are the revision's hand-off SDC, whose port delays count
 # from the top's own reference register, as at sign-off, where the slices
@@ -107,18 +109,19 @@ FLAT_RUNS           ?= func:SS shift:SS func:FF shift:FF
 FLAT_B0_TOP_DB      ?= build/kmb_top_b0/route.odb
 FLAT_B0_TOP_NETLIST ?= build/kmb_top_b0/route.v
 FLAT_B0_SLICE_DEF   ?= build/kmb_slice_b0/final.def
+FLAT_B0_SLICE_LEF   ?= build/kmb_slice_b0/views/kmb_slice.lef
 FLAT_BAD            ?=
 
-# $(call flat_runs,RUNS,REVISION,TOP_NETLIST,TOP_SPEF)
+# $(call flat_runs,RUNS,REVISION,TOP_NETLIST,TOP_SPEF,SLICE_SPEF)
 define flat_runs
 	@status=0; for run in $(1); do \
 	    mode=$${run%%:*}; corner=$${run##*:}; name=flat_$${mode}_$${corner}$(if $(filter b0,$(2)),_b0); \
 	    if [ -f $(FLAT_SIGNOFF)/parasitics/$$corner.spef ] && cmp -s $(FLAT_SIGNOFF)/layout/final.def $(FLAT_SLICE_DEF); then \
 	        slice_netlist=$(FLAT_SIGNOFF)/layout/final.v; slice_spef=$(FLAT_SIGNOFF)/parasitics/$$corner.spef; \
 	    else \
-	        slice_netlist=$(FLAT_SLICE_NETLIST); slice_spef=$(TIMING_BUILD)/kmb_slice.spef; \
+	        slice_netlist=$(FLAT_SLICE_NETLIST); slice_spef=$(5); \
 	    fi; \
-	    $(call timing_verdict,FLAT_MODE=$$mode LIB_CORNER=$$corner $(if $(FLAT_BAD),FLAT_BAD=1) \
+	    $(call timing_verdict,FLAT_MODE=$$mode LIB_CORNER=$$corner $(if $(FLAT_BAD),FLAT_BAD=$(if $(filter parasitics,$(FLAT_BAD)),parasitics,clock)) \
 	        TOP_NETLIST=$(3) TOP_SPEF=$(4) \
 	        SLICE_NETLIST=$$slice_netlist SLICE_SPEF=$$slice_spef SDC_FILE=$(VIEW_ROOT)/$(2)/kmb_top_$$mode.sdc \
 	        FLAT_REPORT=$(TIMING_BUILD)/$$name.txt $(PNR) scripts/flat_timing.tcl,$\
@@ -131,19 +134,22 @@ flat_sdc = $(MAKE) --no-print-directory VIEW_REV=$(1) $(foreach mode,$(2),$(VIEW
 
 flat-timing:
 	$(call flat_sdc,a0,func shift)
-	$(call write_spef,$(TIMING_TOP_DB),kmb_top)
-	$(call write_spef,$(TIMING_SLICE_DB),kmb_slice)
-	$(call flat_runs,$(FLAT_RUNS),a0,$(FLAT_TOP_NETLIST),$(TIMING_BUILD)/kmb_top.spef)
+	$(call write_spef,$(TIMING_TOP_DB),flat_kmb_top)
+	$(call write_spef,$(TIMING_SLICE_DB),flat_kmb_slice)
+	$(call flat_runs,$(FLAT_RUNS),a0,$(FLAT_TOP_NETLIST),$(TIMING_BUILD)/flat_kmb_top.spef,$(TIMING_BUILD)/flat_kmb_slice.spef)
 
 # B0's period, setup in functional mode at the slow corner. The slice is
-# read from A0, so the run stops if a B0 round has changed it.
+# read from A0, so the run stops if a B0 round has changed its layout or
+# its abstract.
 flat-timing-b0:
 	@cmp -s $(FLAT_SLICE_DEF) $(FLAT_B0_SLICE_DEF) || \
 	    { echo "FAIL flat_timing b0: $(FLAT_B0_SLICE_DEF) differs from $(FLAT_SLICE_DEF), whose slice this check reads"; exit 1; }
+	@cmp -s $(SLICE_LEF) $(FLAT_B0_SLICE_LEF) || \
+	    { echo "FAIL flat_timing b0: $(FLAT_B0_SLICE_LEF) differs from $(SLICE_LEF), with which this check extracts"; exit 1; }
 	$(call flat_sdc,b0,func)
-	$(call write_spef,$(FLAT_B0_TOP_DB),kmb_top_b0)
-	$(call write_spef,$(TIMING_SLICE_DB),kmb_slice)
-	$(call flat_runs,func:SS,b0,$(FLAT_B0_TOP_NETLIST),$(TIMING_BUILD)/kmb_top_b0.spef)
+	$(call write_spef,$(FLAT_B0_TOP_DB),flat_kmb_top_b0)
+	$(call write_spef,$(TIMING_SLICE_DB),flat_b0_kmb_slice)
+	$(call flat_runs,func:SS,b0,$(FLAT_B0_TOP_NETLIST),$(TIMING_BUILD)/flat_kmb_top_b0.spef,$(TIMING_BUILD)/flat_b0_kmb_slice.spef)
 
 # ----------------------------------------------------------------------
 # Latency

@@ -15,6 +15,7 @@ proc extract_as_signoff {spef_file {work_dir ""}} {
     set name [file rootname [file tail $spef_file]]
     set def_file $work_dir/${name}_extract.def
     set log_file $work_dir/${name}_extract.log
+    file delete -force $spef_file
     write_def $def_file
     set lefs {}
     if {[llength [get_cells -quiet -filter "ref_name == kmb_slice"]] > 0} {
@@ -25,5 +26,6 @@ proc extract_as_signoff {spef_file {work_dir ""}} {
     if {![file exists $spef_file] || [file size $spef_file] == 0} {
         error "extract_as_signoff: no SPEF from $def_file, see $log_file"
     }
+    file delete $def_file
     return $spef_file
 }
