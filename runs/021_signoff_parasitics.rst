@@ -31,18 +31,21 @@ SS         setup +6.3 ps                setup +6.3 ps, hold +17.4 ps
 FF         hold -4.1 ps on all 8        hold -4.1 ps, 8 ends
 ========== ============================ ============================
 
-So the miss stands on sign-off's parasitics too, and the top's
-sign-off, which times each slice by its Liberty view, read 4.8 ps more
-hold on the same input (pair5_credit: required time 359.6 ps at the
-slice pin from the view, 364.4 ps flat). The view of the FF corner was
-written again from the slice's route database in three ways, each in a
-session of its own with the slice's constraints, and its hold
-constraint on ``pair_credit`` compared at the table's first entry:
+So the miss stands on sign-off's parasitics too. The top's sign-off,
+which times each slice by its Liberty view, read the same input
+(pair5_credit) 4.8 ps better. About 3 ps of that came from the view: the
+required time at the slice pin was 359.6 ps from the view and about
+362.5 ps flat (406.9 ps at the register less the 44.4 ps from pin to
+register). The rest came from the launch, whose clock reached 346.0 ps at
+sign-off and 344.3 ps in the flat check. Run
+020's FF view was compared with two written again from the same
+database, each in a session of its own with the slice's constraints, at
+the first entry of the hold table of ``pair_credit``:
 
 =============================================== ==========
 Parasitics of the slice                          Hold, FF
 =============================================== ==========
-layout tool's extraction, as the flow wrote it   121.9 ps
+layout tool's extraction (run 020's view)        121.9 ps
 sign-off's SPEF                                  125.1 ps
 sign-off's SPEF, derates taken off               114.7 ps
 =============================================== ==========
@@ -58,7 +61,8 @@ balanced and its slice clock leaves sized against the earlier figure.
 ``flow/common/extract.tcl`` extracts a DEF as sign-off does (OpenROAD,
 the kit's rules and via resistances; ``tools/README.rst``), and
 ``flow/common/parasitics.tcl`` calls it from a layout session. On run
-020's slice it wrote sign-off's SPEF byte for byte (54,210 nets, 25 s).
+020's slice it wrote sign-off's SPEF, equal but for the date line
+(54,210 nets).
 The slice's and the top's timing views, the hand-off SPEF, the flat and
 clock-tree checks, and the top's route stage from its leaf sizing on
 (and its report) now read those parasitics. The views of the slice
@@ -95,10 +99,17 @@ flat, B0 func SS 714.3 ps        PASS setup +3.6 ps
 The records of both top configurations were renewed from this build
 (``signoff run --record --only`` with placement, slack and routing at
 A0, and placement, frozen, slack, routing, bench and goals at B0), for
-the clean run that follows.
+the clean run that follows. Figures of checks that were not run, such
+as synthesized cells and power, keep run 020's values, within 2% of
+this build's by estimate (11,255 cells in the netlist against 11,256).
 
 5. Not checked
 ==============
 
-This build ran no whole sign-off; run 022 is the clean one. The B0
-rounds' own repair still runs on the layout tool's extraction.
+This build ran no whole sign-off; run 022 is the clean one. The top's
+hand-off views, the hand-off SPEF of the slice, ``make views-check`` and
+the clock-tree check were not run on it. The B0 top round still repairs
+and reports on the layout tool's extraction, on which it read hold
+-2.6 ps at FF before and after its one change, where sign-off reads
++2.3 ps. The order of constraints and SPEF in the slice's view session
+was tried both ways on the FF view, which came out the same.
