@@ -77,7 +77,7 @@ endef
 # sign-off compares with what B0 was made from, whatever A0 becomes
 # later. Equivalence takes its hints from A0's synthesis, as no round
 # changes the logic.
-B0_SLICE_INPUTS := $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/route.def $(SLICE_BUILD)/synth.v $(B0_SLICE_ROUNDS) eco/eco_setup.tcl \
+B0_SLICE_INPUTS := $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/route.def $(SLICE_BUILD)/synth.v $(B0_SLICE_ROUNDS) eco/eco_setup.tcl $(SIGNOFF_RC) \
     flow/common/platform.tcl $(ECO_HOOKS) tools/flow_hooks.tcl $(SLICE_SDC)
 $(eval $(call eco_stamp,$(B0_SLICE_BUILD)/stamps/eco.sum,$(B0_SLICE_INPUTS),$(B0_ENV) $(PNR),))
 
@@ -108,7 +108,7 @@ $(B0_SLICE_LEF) $(B0_SLICE_LIB) $(B0_SLICE_FAST) &: $(B0_SLICE_BUILD)/route.odb 
 # round times the slice by its B0 Liberty, and its abstract must be the
 # same as A0's, since the outline and pins are frozen.
 B0_TOP_VIEWS  := $(B0_SLICE_LEF) $(B0_SLICE_LIB) $(B0_SLICE_FAST)
-B0_TOP_INPUTS := $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.def $(TOP_BUILD)/synth.v $(B0_TOP_ROUNDS) eco/eco_setup.tcl \
+B0_TOP_INPUTS := $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.def $(TOP_BUILD)/synth.v $(B0_TOP_ROUNDS) eco/eco_setup.tcl $(SIGNOFF_RC) \
     flow/kmb_top/setup.tcl $(ECO_HOOKS) $(TOP_HOOKS) tools/flow_hooks.tcl $(TOP_SDC) $(B0_TOP_VIEWS)
 $(eval $(call eco_stamp,$(B0_TOP_BUILD)/stamps/eco.sum,$(B0_TOP_INPUTS),$(B0_ENV) $(PNR),$(B0_TOP_VIEWS)))
 

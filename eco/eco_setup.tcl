@@ -11,6 +11,7 @@ file mkdir $eco_reports
 
 # Steps that only the team's layout tool has
 source $::env(ECO_HOOKS)
+source flow/common/parasitics.tcl
 
 set eco_fillers {}
 foreach vt {R L SL} {
@@ -273,4 +274,16 @@ proc eco_write {} {
     write_db      $::eco_out/route.odb
     write_def     $::eco_out/route.def
     write_verilog $::eco_out/route.v
+}
+
+# The figures before and after a round are taken on parasitics extracted
+# as sign-off extracts them, while the repair keeps the layout tool's
+# extraction: on the routed top that extraction read the credit inputs'
+# hold 4.9 ps worse than sign-off (run 021).
+proc eco_report_as_signoff {stage scenes risk_paths read_constraints} {
+    set spef_file [extract_as_signoff $::eco_reports/${::eco_round}_$stage.spef]
+    read_spef $spef_file
+    $read_constraints
+    read_spef $spef_file
+    eco_report $stage $scenes $risk_paths
 }

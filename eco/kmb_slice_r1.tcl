@@ -65,7 +65,9 @@ set query     [get_cells -filter "is_sequential == 1" u_query.*]
 set compactor [get_cells -filter "is_sequential == 1" u_compactor.*]
 set risk_paths [list query $banks $query compaction $compactor $compactor]
 
-eco_report before $scenes $risk_paths
+eco_report_as_signoff before $scenes $risk_paths read_slice_modes
+extract_parasitics -for_timing -ext_model_file $eco_rules
+read_slice_modes
 
 # ----------------------------------------------------------------------
 # Repair
@@ -108,8 +110,6 @@ if {[eco_clock_state] ne $clock_start} {
 # Slack after and results
 # ----------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $eco_rules
-read_slice_modes
-eco_report after $scenes $risk_paths
+eco_report_as_signoff after $scenes $risk_paths read_slice_modes
 eco_write_changes $added $resized $moved $removed $changed_nets
 eco_write

@@ -31,7 +31,9 @@ set pair_outputs  [get_ports -filter "direction == output" pair*]
 set credit_inputs [get_ports pair*_credit]
 set risk_paths [list south_out $slices $pair_outputs south_in $credit_inputs $slices]
 
-eco_report before $scenes $risk_paths
+eco_report_as_signoff before $scenes $risk_paths read_modes_again
+extract_parasitics -for_timing -ext_model_file $eco_rules
+read_modes_again
 
 # ----------------------------------------------------------------------
 # Repair
@@ -74,8 +76,6 @@ if {[eco_clock_state] ne $clock_start} {
 # Slack after and results
 # ----------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $eco_rules
-read_modes_again
-eco_report after $scenes $risk_paths
+eco_report_as_signoff after $scenes $risk_paths read_modes_again
 eco_write_changes $added $resized $moved $removed $changed_nets
 eco_write
