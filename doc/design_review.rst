@@ -468,14 +468,17 @@ slack and the SPEF of its extraction. The cases found are listed below.
        setup of setup-bound slices reads 0.8 to 0.9 ps better than at
        sign-off.
      - medium
-     - None yet. Sign-off still meets setup by 2.3 ps.
-     - sign-off of kmb_top, run 020
+     - None yet. Sign-off meets setup by 2.3 ps in run 020 and by 2.9 ps
+       in run 022.
+     - sign-off of kmb_top, runs 020 and 022
    * - L2
      - The router's extraction reads one credit input's hold 6.7 ps worse
        than sign-off, not up to 3 ps.
      - low
-     - The pending row of the flow's routed hold gives the larger figure.
-     - ``signoff/pending``
+     - The pending row of the flow's routed hold gave the larger figure.
+       Since run 021 the route stage reports on sign-off's parasitics and
+       meets hold (+2.5 ps), so the row is gone.
+     - run 021
    * - L3
      - The B0 top's credit slack row was removed on A0 figures alone,
        which repeats finding P3.
@@ -496,8 +499,9 @@ slack and the SPEF of its extraction. The cases found are listed below.
        has no hold target.
      - medium
      - None. The clean run gave the same DEF as the experiment, but how far
-       another placement moves the figure was not measured.
-     - run 020
+       another placement moves the figure was not measured. On the views
+       of run 021 the top was placed again, and the margin became 2.3 ps.
+     - runs 020, 021 and 022
    * - L6
      - OpenROAD's extractor stands in for laypnr's after one attempt, the
        via resistances, and is named in no stamp.
@@ -516,6 +520,105 @@ slack and the SPEF of its extraction. The cases found are listed below.
      - The pending row of flat timing still cited the removed row of the
        top's slack.
      - low
-     - The row gives run 020's figures and cause.
-     - ``signoff/pending``
+     - The row gave run 020's figures and cause. Flat timing met in run
+       021, and the row is gone.
+     - run 021
 
+
+7. Review of the views on sign-off's parasitics
+===============================================
+
+The move of the views, the hand-off SPEF, the flat check and the top's
+last route figures onto parasitics extracted as sign-off extracts them
+(commits 0f2fec8 to 0b1d1ae) changes what the top balances its slice
+clocks against. It was checked by a reviewer with no part in it, against
+the diffs, run 021's build and logs, its partial sign-off runs and run
+020's sign-off reports. The reviewer compared each new SPEF with
+sign-off's and found them equal but for the date line. The cases found
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The B0 slice's views depended on its route database alone, so an
+       incremental build kept views written on the old extraction.
+     - high
+     - They depend on the view script and the extraction too (commit
+       d4f7661).
+     - reading of ``eco/eco.mk``; the clean run 022 writes them afresh
+   * - V2
+     - The top's views, the slice's hand-off SPEF, ``make views-check``
+       and the clock-tree check had not run on the new extraction, while
+       the run record said that they read it.
+     - medium
+     - The record lists them as not run. The clock-tree check was run on
+       run 021's build, and the clean run runs all of them.
+     - run 021 (clock tree), run 022
+   * - V3
+     - The B0 top round repairs and reports on the layout tool's
+       extraction, on which it reads hold -2.6 ps at FF where sign-off
+       reads +2.3 ps.
+     - medium
+     - The rounds report before and after on sign-off's parasitics
+       (commit 207055a); their repair keeps the layout tool's
+       extraction. Both B0 layouts came out the same as before the change,
+       and the top's round now reads hold +2.5 ps at FF.
+     - B0 rounds on run 021's build; sign-off of kmb_top_b0, run 022
+   * - V4
+     - The clock-tree and flat checks, which make may run side by side,
+       wrote the same SPEF and extraction DEF.
+     - medium
+     - Each check writes files of its own (commit d4f7661).
+     - ``make clock-tree flat-timing-b0`` on run 021's build
+   * - V5
+     - The README, the integration guide, finding L2 and a comment still
+       described the old extraction.
+     - medium
+     - Brought up to run 022.
+     - reading of the documents
+   * - V6
+     - A row of the step table in ``tools/README.rst`` began one column
+       early, which breaks the table.
+     - low
+     - Aligned (commit 15c7048).
+     - reading of the file
+   * - V7
+     - Run 021's record put the whole gap of 4.8 ps on the view and
+       named a rewritten view that was the flow's own file.
+     - low
+     - About 3 ps come from the view and 1.7 ps from the launch clock,
+       and the table names run 020's view (commit fe8114c).
+     - sign-off and flat reports of run 020
+   * - V8
+     - The slice's view session reads its constraints before the SPEF,
+       where the top's sessions read them again after it.
+     - low
+     - None needed. The FF view written both ways came out the same.
+     - run 021
+   * - V9
+     - A net whose name differed between SPEF and netlist would lose its
+       parasitics in the flat check without a message.
+     - low
+     - The check fails on any driver with a load and no parasitics.
+       ``FLAT_BAD=parasitics`` fails it with 53,618 such drivers.
+     - ``make flat-timing``, run 021's build
+   * - V10
+     - The B0 flat check extracts the B0 top with A0's slice abstract and
+       compared only the slices' DEFs.
+     - low
+     - It compares the two abstracts too.
+     - ``make flat-timing-b0``
+   * - V11
+     - The extraction kept an old SPEF on failure and left its DEF
+       behind, and the same database is extracted once per corner.
+     - low
+     - The old SPEF is deleted first and the DEF afterwards. The repeated
+       extractions (about 25 s each) are left.
+     - reading of ``flow/common/parasitics.tcl``

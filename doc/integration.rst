@@ -42,29 +42,28 @@ Scan and test mode are given in section 6.
 -------------------
 
 The clock arrivals inside the builder at the slow and fast corners are listed
-below, from the ``clk_core`` and ``clk_fe`` pins, as the flow's routed report
-of run 020 gives them. Each figure is the mean of the early and late
-arrival. The pair and credit registers are in the slices, so their clock is
-the slice pin's arrival plus the slice's own insertion, as the project's
-clock-tree check reads it on the slice's sign-off parasitics.
+below, from the ``clk_core`` and ``clk_fe`` pins, as the route stage and
+the flat timing check of run 022 give them on sign-off's parasitics.
+Each figure is the mean of the early and late arrival. The pair and
+credit registers are in the slices, so their clock is the slice pin's
+arrival plus the slice's own insertion.
 
 =================================== ================== ==================
 Arrival                             SS                 FF
 =================================== ================== ==================
-clk_core, top registers, mean       534 ps             358 ps
-clk_core, top port registers        within 13 ps of    within 8 ps of
+clk_core, top registers, mean       541 ps             367 ps
+clk_core, top port registers        within 11 ps of    within 5 ps of
                                     the mean           the mean
-clk_core, slice clock pins          281 to 291 ps      196 to 201 ps
-Slice pin to slice registers, mean  243.6 ps           162.2 ps
-clk_core, slice registers           525 to 535 ps      358 to 363 ps
-clk_fe, top registers, mean         164 ps             104 ps
-clk_fe, top port registers          within 8 ps of     within 3 ps of
+Slice pin to slice registers, mean  245.2 ps           164.7 ps
+clk_core, slice registers, mean     522 to 527 ps      362 to 364 ps
+clk_fe, top registers, mean         160 ps             102 ps
+clk_fe, top port registers          within 15 ps of    within 8 ps of
                                     the mean           the mean
 =================================== ================== ==================
 
 The registers on port paths are held near the mean, from which the port
-budgets of section 5 count. The slice registers arrive up to 9 ps before
-the top's mean at SS and up to 5 ps after it at FF. Each slice pin's leaf
+budgets of section 5 count. The slice registers arrive 14 to 19 ps before
+the top's mean at SS and 3 to 5 ps before it at FF. Each slice pin's leaf
 is sized for the slice's own slack on sign-off's parasitics, so the pins
 are not even. The Kirkbean-KMB specification, section 6.3, derives the
 window of the south credit inputs.
@@ -176,9 +175,9 @@ pair* out          clk_core   65%            490.7 ps        464.3 ps
 pair*_credit in    clk_core   65%            490.7 ps        464.3 ps
 ================== ========== ============== =============== ===============
 
-In run 020 the pair outputs and the credit inputs meet these budgets at
-sign-off, the credit inputs by 2.3 ps of setup at SS and 0.7 ps of hold at
-FF. The signed-off figures are in the README's table. The resets
+In run 022 the pair outputs and the credit inputs meet these budgets at
+sign-off, the credit inputs by 2.9 ps of setup at SS and 2.3 ps of hold at
+FF, and flat across both levels as well. The signed-off figures are in the README's table. The resets
 are asynchronous and carry no budget.
 
 In mode ``shift`` every scan port has 30% of the 5-ns period outside, and the
@@ -312,7 +311,10 @@ manifest.txt                revision, period, source layouts and the sums of the
 
 The timing models are written at the revision's period without port
 drivers, each corner in a session of its own, and the top's with the slice's
-model of the same corner. The kit has one extraction rule set, so one SPEF of
+model of the same corner. The models and the SPEF are written on
+parasitics extracted as sign-off extracts them, since the layout tool's own
+extraction put the slice's clock about 3 ps early at FF and so hid hold
+at the slice pins. The kit has one extraction rule set, so one SPEF of
 each level serves SS, TT and FF. The top's SPEF is read together with the
 slice's for each ``u_slice_s`` instance.
 
@@ -329,13 +331,11 @@ the tree at TT and FF too. The head of each file names its source, the files
 it was timed on, the revision and the periods, and gives the mean arrival
 and the reference pin's arrival of each clock at SS.
 
-Sign-off chooses its reference registers again in each corner's session, on
-its own extraction. In run 020 its mean arrival of ``clk_core`` was 546.3
-ps at SS against the 533.5 ps of the views, so its port budgets at SS
-count from a register about 13 ps later than those of the standalone SDC.
-The views' constraints are written on the router's own extraction, which
-differs from sign-off's (``tools/README.rst``). The flat timing check across both levels (``make
-flat-timing``) reads the standalone SDC of the revision.
+Sign-off chooses its reference registers again in each corner's session,
+on the same parasitics. The flat timing check across both levels (``make
+flat-timing``) reads the standalone SDC of the revision, and in run 022
+it found the same arrival of the reference register of ``clk_core`` at SS
+as the top's own session (540.5 ps).
 
 ``make views-check`` reads every standalone SDC in a session of its own and
 requires exactly the worst setup and hold slacks of its source.
