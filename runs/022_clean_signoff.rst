@@ -101,6 +101,9 @@ kmb_top        SIGNOFF PASS     30 passed; setup +2.9 ps, hold +2.3 ps
 The B0 configurations were not run with the release bars, under which
 their open rows fail.
 
+CI (``.ci/run`` on a clean clone with an empty home folder) passed 19 of
+19 steps on commit d7be76e in 27 minutes.
+
 5. Not checked
 ==============
 
