@@ -4,7 +4,7 @@
 
 include tools/timing.mk
 
-.PHONY: timing-checks vt-share vt-share-slice vt-share-top clock-tree clock-tree-slice \
+.PHONY: timing-checks vt-share vt-share-slice vt-share-top clock-tree clock-tree-slice south-window \
     clock-tree-top flat-timing flat-timing-b0 latency
 
 TIMING_BUILD ?= build/timing
@@ -175,3 +175,19 @@ latency:
 	    --runs $(LATENCY_RUNS) --credit-runs $(LATENCY_CREDIT_RUNS) --files $(LATENCY_FILES) \
 	    --work $(TIMING_BUILD)/latency --signoff-bench $(LATENCY_BENCH) \
 	    $(if $(LATENCY_BAD),--bad $(LATENCY_BAD_CASE) --bad-run $(LATENCY_BAD_RUN))
+
+# ----------------------------------------------------------------------
+# South window
+# ----------------------------------------------------------------------
+
+# A report of where each slice clock sits in the south window, on the
+# route stage's parasitics, at B0's period and sign-off uncertainty,
+# which bind the window. Sign-off judges the slack; this only shows the
+# four slacks of each slice side by side.
+south-window:
+	@mkdir -p $(TIMING_BUILD)
+	@rm -f $(TIMING_BUILD)/south_window.txt
+	@CORE_PERIOD_PS=714.3 CORE_UNCERTAINTY_PS=22.3 $(TOP_ENV) WINDOW_REPORT=$(TIMING_BUILD)/south_window.txt \
+	    $(PNR) scripts/south_window.tcl > $(TIMING_BUILD)/south_window.log 2>&1 && [ -s $(TIMING_BUILD)/south_window.txt ] || \
+	    { echo "FAIL south_window: no report, see $(TIMING_BUILD)/south_window.log"; exit 1; }
+	@cat $(TIMING_BUILD)/south_window.txt

@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------
+# south_window.tcl  Where each slice's clock sits in the south window
+# ----------------------------------------------------------------------
+
+# A report, not a check: sign-off judges the slack. For each slice it
+# gives the four slacks that bound its clock pin in the south window
+# (specification 6.3), on the parasitics that the route stage extracted
+# as sign-off does (route_final.spef):
+#   credit setup at SS and pair-output hold at FF, which a later slice
+#   clock improves, and credit hold at FF and pair-output setup at SS,
+#   which an earlier one improves;
+# with the slice clock pin's latest arrival (the slow corner's) and its
+# earliest (the fast corner's), derates included. The period and
+# uncertainty are the caller's (CORE_PERIOD_PS, CORE_UNCERTAINTY_PS).
+# A slack that the timer does not find stops the report with an error.
+
+source flow/kmb_top/setup.tcl
+set out_file $::env(WINDOW_REPORT)
+set spef_file $build_dir/route_final.spef
+if {![file exists $spef_file]} { error "no route-stage SPEF $spef_file" }
+
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_modes {slow fast}
+set_wire_models
+read_spef $spef_file
+read_modes_again
+read_spef $spef_file
+
+proc worst_slack {args} {
+    set paths [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} { error "no timed path for $args" }
+    format %6.1f [get_property [lindex $paths 0] slack]
+}
+
+set handle [open $out_file w]
+puts $handle [format "south window at %s ps, setup uncertainty %s ps, on %s" \
+    $::env(CORE_PERIOD_PS) $::env(CORE_UNCERTAINTY_PS) $spef_file]
+puts $handle [format "%-6s %12s %12s %12s %12s %10s %10s %8s" slice \
+    "credit_su_SS" "credit_ho_FF" "out_su_SS" "out_ho_FF" "clk_late" "clk_early" worst]
+set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == kmb_slice"] { get_full_name $cell }]]
+if {[llength $slices] != 8} { error "found [llength $slices] slices, not 8" }
+foreach name $slices {
+    regexp {(\d+)$} $name -> index
+    set slice   [get_cells $name]
+    set credit  [get_ports pair${index}_credit]
+    set outputs [get_ports -filter "direction == output" pair${index}_*]
+    set figures [list \
+        [worst_slack -scenes func_slow -path_delay max -from $credit] \
+        [worst_slack -scenes func_fast -path_delay min -from $credit] \
+        [worst_slack -scenes func_slow -path_delay max -from $slice -to $outputs] \
+        [worst_slack -scenes func_fast -path_delay min -from $slice -to $outputs]]
+    set clock_pin [get_pins $name/clk_core]
+    puts $handle [format "%-6s %12s %12s %12s %12s %10s %10s %8s" $index {*}$figures \
+        [format %6.1f [get_property $clock_pin arrival_max_rise]] \
+        [format %6.1f [get_property $clock_pin arrival_min_rise]] \
+        [format %6.1f [tcl::mathfunc::min {*}$figures]]]
+}
+close $handle
