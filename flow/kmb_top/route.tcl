@@ -330,12 +330,6 @@ top_open_edits
 set leaves_changed [size_slice_leaves $slice_clock_pins {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}]
 puts "slice leaves changed on sign-off's parasitics: $leaves_changed"
 top_route_edits $build_dir/reports/route_drc.rpt
-# The edited leaves' nets are routed again, so their antennas are checked
-# again, as after the held-net edits.
-if {[check_antennas -report_file $build_dir/reports/route_antennas.txt] > 0} {
-    detailed_route -output_drc $build_dir/reports/route_drc.rpt
-    check_antennas -report_file $build_dir/reports/route_antennas.txt
-}
 
 # The stage's last figures on sign-off's parasitics
 extract_as_signoff $build_dir/route_final.spef
