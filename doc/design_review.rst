@@ -321,8 +321,9 @@ found are listed below.
        trees.
      - medium
      - check_antennas follows it, with one more detailed route if any are
-       found.
-     - antenna check of the top's sign-off, run 016
+       found. The kit's LEFs carry no antenna rules, though, so the check
+       finds nothing on this kit, and sign-off reports antennas N/A.
+     - none: antennas are not judged on this kit (run 023)
    * - P5
      - The stages are SLVT but the gated branches start at RVT clock gates,
        so the stages scale less from SS to FF, and the groups land 4 to
@@ -468,9 +469,12 @@ slack and the SPEF of its extraction. The cases found are listed below.
        setup of setup-bound slices reads 0.8 to 0.9 ps better than at
        sign-off.
      - medium
-     - None yet. Sign-off meets setup by 2.3 ps in run 020 and by 2.9 ps
-       in run 022.
-     - sign-off of kmb_top, runs 020 and 022
+     - None. Sign-off meets setup by 2.3 ps in run 020 and by 2.9 ps
+       in run 022. Run 023 built the top alone, and both levels, with the
+       flow at 22.3 ps: a new placement moved the south window by more
+       than the 0.9 ps at stake, and both layouts missed it at sign-off
+       (hold -4.0 ps, setup -3.4 ps), so the flow stays at 21.4 ps.
+     - sign-off of kmb_top, runs 020 and 022; slack checks of run 023
    * - L2
      - The router's extraction reads one credit input's hold 6.7 ps worse
        than sign-off, not up to 3 ps.
@@ -498,10 +502,14 @@ slack and the SPEF of its extraction. The cases found are listed below.
      - The hold margin of 0.7 ps comes from one placement, and the stage
        has no hold target.
      - medium
-     - None. The clean run gave the same DEF as the experiment, but how far
-       another placement moves the figure was not measured. On the views
-       of run 021 the top was placed again, and the margin became 2.3 ps.
-     - runs 020, 021 and 022
+     - None. The clean run gave the same DEF as the experiment. On the
+       views of run 021 the top was placed again, and the margin became
+       2.3 ps. Run 023 measured the spread: two other placements moved
+       the worst slack of single slices by up to 8.2 ps and missed by up
+       to 4.0 ps, with the slice clocks placed 4 to 10 ps late at FF
+       after routing. ``make south-window`` shows the four slacks that
+       bound each slice.
+     - runs 020 to 023
    * - L6
      - OpenROAD's extractor stands in for laypnr's after one attempt, the
        via resistances, and is named in no stamp.
@@ -514,8 +522,11 @@ slack and the SPEF of its extraction. The cases found are listed below.
      - No antenna check follows the routing of the edited leaves, unlike
        the held-net edits since finding P4.
      - low
-     - None yet. Sign-off's antenna check judges the layout.
-     - sign-off of kmb_top, run 020
+     - None. The kit's LEFs carry no antenna rules, so no antenna check can
+       find anything, and sign-off's, taken here as judging the layout,
+       reports N/A for that reason. A check added after the leaf edits
+       (commit 9363b0c) was reverted.
+     - none: antennas are not judged on this kit (run 023)
    * - L8
      - The pending row of flat timing still cited the removed row of the
        top's slack.

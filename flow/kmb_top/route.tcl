@@ -187,7 +187,10 @@ global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/route_drc.rpt
 
 # The kit has no diode cell, so the router mends antennas itself, with
-# bridges and repeaters, and gets one more pass if any are left.
+# bridges and repeaters, and gets one more pass if any are left. The
+# kit's LEFs carry no antenna rules, though, so on this kit the check
+# finds nothing, here and after the held-net edits below, and sign-off
+# reports antennas N/A. The passes stay for a kit that has rules.
 if {[check_antennas -report_file $build_dir/reports/route_antennas.txt] > 0} {
     detailed_route -output_drc $build_dir/reports/route_drc.rpt
     check_antennas -report_file $build_dir/reports/route_antennas.txt
