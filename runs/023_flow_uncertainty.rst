@@ -80,7 +80,12 @@ of the top's port registers stayed at 367 ps. Those slices then miss
 credit hold at FF by up to 4.0 ps while their credit setup at SS keeps
 11 to 14 ps: the credit window (setup at SS plus hold at FF) is 9.4 to
 12.3 ps wide, against 7.6 to 12.2 ps in run 022, but the slice clocks
-sit late in it. The leaf sizing chose BUFx6f in SLVT for every slice,
+sit late in it. The lateness grew along the hand-built trunk from its
+root, not at the leaves: on slices 0 and 1, at FF, the clock reached the
+root buffer's input 1 ps later than in run 022, the second stage 3 ps
+and the fifth 8 ps later. Its cause in the trunk was not traced; the
+trunk's long runs lie on M6 in both builds, with a few of 92 to 94 um on
+M4 that differ between them. The leaf sizing chose BUFx6f in SLVT for every slice,
 and no other size of its list (BUFx2 to BUFx16f, in each Vt) left more
 slack. Making the credit repeater slower was tried in a
 timing session on the same database: LVT instead of SLVT took 5.4 ps of
