@@ -98,8 +98,20 @@ kmb_slice      SIGNOFF PASS     29 passed; setup +24.4 ps, hold +3.6 ps
 kmb_top        SIGNOFF PASS     30 passed; setup +2.9 ps, hold +2.3 ps
 ============== ================ ==========================================
 
-The B0 configurations were not run with the release bars, under which
-their open rows fail.
+The B0 configurations were run with the release bars later, at commit
+aa1c1bd on the same build (its later commits change reports and
+documents only), one at a time. Under those bars nothing may be open,
+so their open rows fail:
+
+============== ================ ==========================================
+Configuration  Release verdict  Figures
+============== ================ ==========================================
+kmb_slice_b0   SIGNOFF FAIL     28 passed; failed: frozen, goals (the tool
+                                rows); setup +24.4 ps, hold +3.6 ps
+kmb_top_b0     SIGNOFF FAIL     30 passed; failed: levels (behind the B0
+                                slice); setup +2.9 ps, hold +2.3 ps,
+                                touched share 3.2e-05
+============== ================ ==========================================
 
 CI (``.ci/run`` on a clean clone with an empty home folder) passed 19 of
 19 steps on commit d7be76e in 27 minutes.
@@ -108,4 +120,4 @@ CI (``.ci/run`` on a clean clone with an empty home folder) passed 19 of
 ==============
 
 How far another placement would move the top's 2.3 ps of hold at the
-credit inputs was not measured.
+credit inputs was not measured here; run 023 measured it.
