@@ -2,9 +2,9 @@
 .. 022_clean_signoff.rst  Clean sign-off on views from sign-off's parasitics
 .. ----------------------------------------------------------------------
 
-==========================================================
+===========================================================
 Run 022: clean sign-off on views from sign-off's parasitics
-==========================================================
+===========================================================
 
 1. Purpose
 ==========

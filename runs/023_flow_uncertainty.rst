@@ -33,7 +33,7 @@ Build        Change against commit 3930ec1                      Start
 Builds 023a and 023b carried commit 9363b0c too. Its check found no
 violation in any build, and cannot find one on this kit, whose LEFs
 carry no antenna rules; sign-off reports its antenna check N/A for the
-same reason. The commit was reverted (1bd3cf3).
+same reason. The commit was reverted (57539f7).
 
 2. Results
 ==========
