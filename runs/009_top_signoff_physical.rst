@@ -2,9 +2,9 @@
 .. 009_top_signoff_physical.rst  First physical sign-off of the top
 .. ----------------------------------------------------------------------
 
-======================================
+===========================================
 Run 009: first physical sign-off of the top
-======================================
+===========================================
 
 1. Purpose
 ==========

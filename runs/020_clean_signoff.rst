@@ -2,9 +2,9 @@
 .. 020_clean_signoff.rst  Clean sign-off with the new top clock
 .. ----------------------------------------------------------------------
 
-=============================================
+==============================================
 Run 020: clean sign-off with the new top clock
-=============================================
+==============================================
 
 1. Purpose
 ==========
