@@ -112,6 +112,11 @@ missed by up to 4.0 ps. What would close both is a route stage that can move the
 clocks earlier as well as later, or a slice that leaves its pair ports
 more of the window; neither was tried in this run.
 
+CI (``.ci/run`` on a clean clone with an empty home folder) passed 20 of
+20 steps on commit 7f5336c in 26 minutes, the south-window report
+among them. Its routed DEFs of both levels equal run 022's byte for
+byte, so the comment added to the top's route script changed no layout.
+
 5. Not checked
 ==============
 
