@@ -511,11 +511,11 @@ slack and the SPEF of its extraction. The cases found are listed below.
        bound each slice.
      - runs 020 to 023
    * - L6
-     - OpenROAD's extractor stands in for laypnr's after one attempt, the
-       via resistances, and is named in no stamp.
+     - OpenROAD's extractor stands in for the layout tool's after one
+       attempt, the via resistances, and is named in no stamp.
      - medium
-     - laypnr's extraction was tried in its other engine and its four older
-       versions, with ``-exact``, and none reproduced sign-off's. The
+     - The layout tool's extraction was tried in its other engine and its
+       four older versions, with ``-exact``, and none reproduced sign-off's. The
        versions are in ``tools/README.rst``.
      - ``tools/README.rst``
    * - L7
