@@ -806,6 +806,29 @@ once more on extracted wires, with the case analysis lifted, after its last
 timing repair. The reset synchronizers' own flops have an
 asynchronous clear, have no scan twin and stay off the chains.
 
+The top's functional constraints (``constraints/kmb_top_func.sdc``) hold
+the only exceptions inside one clock: setup is not checked from
+``scan_in`` or to ``scan_out`` in mode ``func``. Both rest on a proof and
+on the interface:
+
+* ``scan_in`` reaches no register's next state and no functional output
+  while ``scan_en`` and ``test_mode`` are 0. The RTL reads ``scan_in``
+  nowhere but at the slices' scan pins, and the slice's RTL leaves them
+  unread. The routed netlist of each level is proved equivalent to its
+  RTL with ``scan_en`` and ``test_mode`` held at 0, at every output but
+  ``scan_out`` and over every input sequence, so that it can replace the
+  RTL (``make equiv-slice equiv-top EQUIV_STAGE=route``, steps
+  slice-equivalence and top-equivalence of the continuous integration,
+  and ``make eco-equiv`` for B0). With the slices as black boxes at the
+  top, their scan pins are compared as the blocks' inputs, and the
+  slice's own proof covers what lies behind them. A late ``scan_in``
+  therefore changes nothing that the design's outputs show in functional
+  mode.
+* ``scan_out`` is undefined in functional mode and is not compared there
+  (interface specification, section 2), so its setup in that mode
+  carries no data. Its hold stays checked, as does the setup of both in
+  mode ``shift``.
+
 11. Size and threshold voltage
 ==============================
 
