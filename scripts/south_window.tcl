@@ -12,6 +12,12 @@
 # with the slice clock pin's latest arrival (the slow corner's) and its
 # earliest (the fast corner's), derates included. The period and
 # uncertainty are the caller's (CORE_PERIOD_PS, CORE_UNCERTAINTY_PS).
+# Then the widths that no move of the slice clock changes: the credit
+# window (credit setup plus credit hold, W in specification 6.3) and the
+# pair-output window (setup plus hold), and the worst slack that the
+# best move of the slice clock alone would leave: a move by d adds d to
+# the two slacks that a later clock improves and takes it from the other
+# two, so the best worst slack is the least half-sum of one of each.
 # A slack that the timer does not find stops the report with an error.
 
 source flow/kmb_top/setup.tcl
@@ -36,8 +42,9 @@ proc worst_slack {args} {
 set handle [open $out_file w]
 puts $handle [format "south window at %s ps, setup uncertainty %s ps, on %s" \
     $::env(CORE_PERIOD_PS) $::env(CORE_UNCERTAINTY_PS) $spef_file]
-puts $handle [format "%-6s %12s %12s %12s %12s %10s %10s %8s" slice \
-    "credit_su_SS" "credit_ho_FF" "out_su_SS" "out_ho_FF" "clk_late" "clk_early" worst]
+puts $handle [format "%-6s %12s %12s %12s %12s %10s %10s %8s %9s %9s %9s" slice \
+    "credit_su_SS" "credit_ho_FF" "out_su_SS" "out_ho_FF" "clk_late" "clk_early" worst \
+    credit_W out_W best]
 set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == kmb_slice"] { get_full_name $cell }]]
 if {[llength $slices] != 8} { error "found [llength $slices] slices, not 8" }
 foreach name $slices {
@@ -51,9 +58,18 @@ foreach name $slices {
         [worst_slack -scenes func_slow -path_delay max -from $slice -to $outputs] \
         [worst_slack -scenes func_fast -path_delay min -from $slice -to $outputs]]
     set clock_pin [get_pins $name/clk_core]
-    puts $handle [format "%-6s %12s %12s %12s %12s %10s %10s %8s" $index {*}$figures \
+    lassign $figures credit_setup credit_hold out_setup out_hold
+    set best {}
+    foreach later [list $credit_setup $out_hold] {
+        foreach earlier [list $credit_hold $out_setup] {
+            lappend best [expr {($later + $earlier) / 2.0}]
+        }
+    }
+    puts $handle [format "%-6s %12s %12s %12s %12s %10s %10s %8s %9.1f %9.1f %9.1f" $index {*}$figures \
         [format %6.1f [get_property $clock_pin arrival_max_rise]] \
         [format %6.1f [get_property $clock_pin arrival_min_rise]] \
-        [format %6.1f [tcl::mathfunc::min {*}$figures]]]
+        [format %6.1f [tcl::mathfunc::min {*}$figures]] \
+        [expr {$credit_setup + $credit_hold}] [expr {$out_setup + $out_hold}] \
+        [tcl::mathfunc::min {*}$best]]
 }
 close $handle
