@@ -508,7 +508,10 @@ slack and the SPEF of its extraction. The cases found are listed below.
        the worst slack of single slices by up to 8.2 ps and missed by up
        to 4.0 ps, with the slice clocks placed 4 to 10 ps late at FF
        after routing. ``make south-window`` shows the four slacks that
-       bound each slice.
+       bound each slice, and since commit c709172 the credit window's
+       width: 7.6 to 12.2 ps in run 022, with every slice within 1.6 ps
+       of the best that a move of its clock alone can give, so only a
+       wider window would widen the margin.
      - runs 020 to 023
    * - L6
      - OpenROAD's extractor stands in for the layout tool's after one

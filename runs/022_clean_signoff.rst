@@ -116,6 +116,31 @@ kmb_top_b0     SIGNOFF FAIL     30 passed; failed: levels (behind the B0
 CI (``.ci/run`` on a clean clone with an empty home folder) passed 19 of
 19 steps on commit d7be76e in 27 minutes.
 
+At commit c709172, ``make south-window`` on this build added the widths
+that no move of a slice clock changes (714.3 ps, 22.3 ps of setup
+uncertainty, on the route stage's parasitics extracted as sign-off
+extracts them):
+
+===== ========== ========== ============ ==========================
+Slice Worst      Credit W   Output W     Best worst by a clock move
+===== ========== ========== ============ ==========================
+0     4.5 ps     12.2 ps    46.9 ps      6.1 ps
+1     3.8 ps     8.3 ps     50.5 ps      4.2 ps
+2     3.4 ps     7.6 ps     71.1 ps      3.8 ps
+3     4.7 ps     12.1 ps    58.8 ps      6.1 ps
+4     2.5 ps     9.2 ps     21.8 ps      4.0 ps
+5     3.6 ps     8.7 ps     22.3 ps      4.0 ps
+6     3.8 ps     10.7 ps    21.8 ps      4.0 ps
+7     3.6 ps     11.3 ps    19.5 ps      3.8 ps
+===== ========== ========== ============ ==========================
+
+The credit window W (credit setup at SS plus credit hold at FF) is 7.6
+to 12.2 ps wide, and the leaves place every slice within 1.6 ps of the
+best worst slack that moving its clock alone could give. The south
+margin is therefore bounded by W, which the clock derates, the corner
+scaling and the credit path's own delay set (specification, 6.3), and
+not by the leaf choice.
+
 5. Not checked
 ==============
 
