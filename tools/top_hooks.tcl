@@ -11,6 +11,11 @@ proc top_clock_trees {buffers root args} {
         -max_skew 0 -latency_as_skew -apply_ndr root_only {*}$args
 }
 
+# Holds the clock trunk's nets to a range of routing layers.
+proc top_trunk_layers {nets layers} {
+    set_net_routing -layers $layers $nets
+}
+
 # Repair on extracted wires. Changed nets are routed again, and a round
 # that loses is taken back.
 proc top_routed_repair {rules drc_report} {
