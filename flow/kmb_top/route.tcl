@@ -175,6 +175,33 @@ repair_constant_nets -slew_margin 10
 repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 
+# The tree builder hangs each slice's leaf below the root buffer that it
+# puts on the slice's tap, about 10 ps after the tap at FF, and a slice
+# whose tap came late then had no leaf fast enough to bring its clock
+# back into the south window (run 024b: 0.2 ps of credit hold left on
+# one slice, where moving its clock could have left 7.1 ps). Each leaf
+# is hung on the tap itself, the last net of the hand-built trunk, so
+# that the leaves' sizes reach both ways around the aim (run 024d).
+proc hang_leaves_on_taps {pins} {
+    set block [ord::get_db_block]
+    foreach pin $pins {
+        set slice [get_cells -of_objects $pin]
+        regexp {(\d+)$} [get_full_name $slice] -> index
+        set stage 1
+        while {[$block findNet trunk_tap_${index}_[expr {$stage + 1}]_net] ne "NULL"} { incr stage }
+        set tap [$block findNet trunk_tap_${index}_${stage}_net]
+        if {$tap eq "NULL"} { error "no tap net for slice $index" }
+        set leaf [$block findInst [get_full_name [driver_cell $pin]]]
+        set input [$leaf findITerm A]
+        set old [[$input getNet] getName]
+        $input disconnect
+        $input connect $tap
+        puts "leaf [$leaf getName] of slice $index: from $old to [$tap getName]"
+    }
+}
+hang_leaves_on_taps $slice_clock_pins
+estimate_parasitics -global_routing
+
 # Leaves may change size here, since the detailed route is still to come.
 even_slice_clocks $slice_clock_pins {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
 detailed_placement

@@ -5,13 +5,19 @@
 # The trunk runs from the clk_core pin along the north strip as a
 # balanced binary tree of SLVT buffers: a BUFx24 root, which drives both
 # halves, then BUFx12f for the two halves, four slice pairs and eight
-# taps, one above each slice clock pin, with repeaters at most 100 um
-# apart. A 100-um stage of BUFx12f took about 32 ps at SS against 38 ps
-# for a BUFx24 (run 018), and every picosecond of insertion costs the
-# south window its derates (specification 6.3). Each tap drives its slice's clock pin and the
-# top's clock sinks nearest that slice, so the top's registers share the
-# slice's trunk and scale with it from corner to corner. The tree
-# builder then works below the taps only.
+# taps, one above each slice clock pin, with repeaters at most 200 um
+# apart. Its wires are 0.16 um wide on M6 and M7, the kit's next width
+# after the minimum, at a fifth of the minimum wire's resistance, and are
+# held to those two layers. Every picosecond of insertion costs the
+# south window its derates (specification 6.3): on minimum-width wires,
+# partly on M4, with repeaters 100 um apart, a stage took about 32 ps at
+# SS, and the slice clock pins came at 302 to 307 ps (run 022); wide and
+# 200 um apart, they came at 276 to 283 ps (run 024b). Each tap drives its
+# slice's clock leaf and the top's clock sinks nearest that slice, so the
+# top's registers share the slice's trunk and scale with it from corner
+# to corner. The tree builder then works below the taps only.
+
+set trunk_stage_um 200.0
 
 proc trunk_dbu {value} { ord::microns_to_dbu $value }
 
@@ -34,7 +40,7 @@ proc trunk_buffer {name master x y input} {
 
 # A segment from x0 to x1 with repeaters, the last buffer at x1
 proc trunk_segment {name master input x0 x1 y} {
-    set stages [expr {max(1, int(ceil(abs($x1 - $x0) / 100.0)))}]
+    set stages [expr {max(1, int(ceil(abs($x1 - $x0) / $::trunk_stage_um)))}]
     set net $input
     for {set stage 1} {$stage <= $stages} {incr stage} {
         set x [expr {$x0 + ($x1 - $x0) * $stage / double($stages)}]
@@ -87,6 +93,16 @@ proc build_clock_trunk {clock_port trunk_y} {
             }
         }
     }
+
+    # The trunk's wires, wide and on M6 and M7
+    set trunk_nets {}
+    foreach net [$block getNets] {
+        if {[string match trunk_* [$net getName]]} { lappend trunk_nets [$net getName] }
+    }
+    create_ndr -name trunk_wide -width {M6 0.16 M7 0.16} -spacing {M6 0.072 M7 0.072}
+    foreach net $trunk_nets { assign_ndr -ndr trunk_wide -net $net }
+    top_trunk_layers $trunk_nets M6-M7
+    puts "trunk: [llength $trunk_nets] nets 0.16 um wide on M6-M7"
 
     # Each sink goes to the tap of the nearest slice
     foreach iterm $sinks {
