@@ -732,16 +732,21 @@ lower.
 The top builds one ``clk_core`` tree from the pin at the north centre along
 the north strip to each slice's clock pin and to its own registers, with
 SLVT buffers. Its trunk is built by hand as a balanced binary tree, a
-BUFx24 root and BUFx12f stages at most 100 um apart, to one tap above each
-slice, and the tree builder works below the taps. Each slice clock pin is a sink with the slice's mean register
-insertion at the slow and fast corners, which the slice's views write, so
+BUFx24 root and BUFx12f stages at most 200 um apart, to one tap above each
+slice, and the tree builder works below the taps. The trunk's wires are
+0.16 um wide on M6 and M7 (the kit's next width after the minimum, with
+0.072 um spacing) and are held to those layers. Each slice clock pin is a
+sink with the slice's mean register insertion at the slow and fast
+corners, which the slice's views write, so
 the top's registers are delayed by as much and stay in step with the slice
 registers. The tree builder balances against the slice view's own clock
 paths instead, so the slice pins are given a lag, and the tree is built
 again with the lag corrected by the measured offset of the slice registers
 against the top's mean. The correction aims at the mean of both corners and
-is bounded to three rounds, each logged. At global routing the leaf buffer
-of each slice pin is chosen again by size and threshold voltage, against the
+is bounded to three rounds, each logged. At global routing each slice
+pin's leaf buffer is moved from below the tree builder's root buffer onto
+the tap itself, so that its sizes can move the slice clock both earlier
+and later, and it is chosen again by size and threshold voltage, against the
 top's mean at both corners, on the router's extracted wires by threshold
 voltage alone, and last by size and threshold voltage on parasitics
 extracted as sign-off extracts them, each time for the best slack into and
