@@ -1,0 +1,93 @@
+.. ----------------------------------------------------------------------
+.. 024_wide_trunk.rst  Wide clock trunk and leaves on the taps
+.. ----------------------------------------------------------------------
+
+=================================================
+Run 024: wide clock trunk and leaves on the taps
+=================================================
+
+1. Purpose
+==========
+
+Run 022 signed off the top with 2.9 ps of setup and 2.3 ps of hold, both
+on the south ports. ``make south-window`` (commit c709172) showed why the
+margin was so small: the credit window W, credit setup at SS plus credit
+hold at FF, was only 7.6 to 12.2 ps wide, and the leaves already placed
+every slice within 1.6 ps of the best that moving its clock could give.
+W pays the clock derates on the whole insertion at both corners, about
+10% of 541 ps at SS and of 367 ps at FF (specification, 6.3), so the
+insertion is the term to lower.
+
+The trunk's stages took about 32 ps a 100 um at SS. Its wires were of
+minimum width, mostly on M6 and partly on M4, at about 12 ohm/um on M6,
+which left each stage about as much wire delay as cell delay. The run
+tried a wider trunk and then dealt with the leaves. Each build was a
+work tree of commit 0f801b9 that started from run 022's slice and
+placed top, so only the top's clock and route stages ran again, at four
+threads a tool as always.
+
+2. Builds
+=========
+
+The builds and their changes are listed below.
+
+===== ==============================================================
+Build Change against commit 0f801b9
+===== ==============================================================
+024a  trunk wires 0.16 um wide (5 times the minimum, the kit's next
+      width) with 0.072 um spacing on M6 and M7, held to M6-M7,
+      repeaters at most 100 um apart as before
+024b  as 024a, repeaters at most 200 um apart
+024c  as 024b, and each credit repeater given the threshold voltage
+      that leaves its slice the most worst slack, after the last leaf
+      sizing
+024d  as 024b, and each slice's leaf hung on its tap, ahead of the
+      root buffer that the tree builder puts on the tap
+===== ==============================================================
+
+3. Results
+==========
+
+The figures below come from ``make south-window`` (714.3 ps, 22.3 ps of
+setup uncertainty, on parasitics extracted as sign-off extracts them),
+the route stage's own report at 714.3 ps and the clock-tree figures of
+the route log. W and the best worst slack are defined in the run 022
+record, section 4.
+
+===================================== ========== ========== ========== ========== ==========
+Figure                                Run 022    024a       024b       024c       024d
+===================================== ========== ========== ========== ========== ==========
+Slice clock pins, late at SS          302-307 ps 293-298 ps 276-283 ps 276-283 ps 270-276 ps
+Top's mean arrival, SS / FF (ps)      541 / 367  532 / 359  515 / 356  515 / 356  513 / 354
+Credit window W                       7.6-12.2   11.6-14.8  13.7-15.2  10.0-15.2  14.1-19.7
+Best worst slack by a clock move      3.8-6.1    5.4-7.4    5.8-7.3    5.0-7.3    4.8-9.8
+South window, worst slack             2.5 ps     0.7 ps     0.2 ps     1.4 ps     4.2 ps
+Route stage, setup / hold             3.4 / 2.5  6.4 / 0.7  5.4 / 0.2  5.4 / 1.4  5.1 / 4.3
+===================================== ========== ========== ========== ========== ==========
+
+The wide trunk lowered the insertion and widened W at once, but the worst
+slack fell. In 024b the two slices of the second pair came 3 to 5 ps later
+than the others, and the fastest leaf below the tree builder's root
+buffer could not bring them back: slice 3 kept 0.2 ps of credit hold
+with 14.0 ps of credit setup. A slower credit repeater (024c) moved the
+credit bounds alone, but the LVT BUFx8 that it chose on slices 2 and 3
+cost 5.4 ps of credit setup at SS for 1.2 ps of credit hold at FF, which
+took 4 ps off W, and the change was dropped. Hung on the tap itself (024d), each leaf starts about 10 ps
+earlier at FF, so its sizes reach both ways around the aim, and every
+slice ended within 1.1 ps of its best. The narrowest bound is now the
+pair-output window of slices 6 and 7 (setup at SS plus hold at FF, 9.7
+and 10.3 ps), where the leaves' threshold voltages traded pair-output
+width for credit width.
+
+The sign-off command's slack and clock checks on 024d
+(``signoff run signoff/kmb_top.toml --only slack,clocks``, signoff 1.6d,
+A0 at 740.7 ps) gave:
+
+::
+
+    PASS  clocks       16 of 16 items passed, 236 s
+    figures: period_ns=0.7407 setup_slack_ns=0.007547 hold_slack_ns=0.006468
+
+The changes of 024d were committed as d1aade3, with the hook that holds
+the trunk's layers in d983a23, and the route stage of that commit gave
+024d's routed DEF byte for byte.
