@@ -23,8 +23,8 @@ puts "clock gates: [llength $gates] now $gate_master"
 
 set_dont_use $dont_use_cells
 
-# The trunk runs along the north strip on M5 to M7, so clock wires are
-# estimated as M5 rather than the platform's low-layer average.
+# Clock wires below the trunk run on M4 to M7, so they are estimated as
+# M5 rather than the platform's low-layer average.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 

@@ -180,23 +180,22 @@ repair_timing -hold -hold_margin 10
 # whose tap came late then had no leaf fast enough to bring its clock
 # back into the south window (run 024b: 0.2 ps of credit hold left on
 # one slice, where moving its clock could have left 7.1 ps). Each leaf
-# is hung on the tap itself, the last net of the hand-built trunk, so
-# that the leaves' sizes reach both ways around the aim (run 024d).
+# is hung on the tap itself, the net into that root buffer, so that the
+# leaves' sizes reach both ways around the aim (run 024d).
 proc hang_leaves_on_taps {pins} {
     set block [ord::get_db_block]
     foreach pin $pins {
-        set slice [get_cells -of_objects $pin]
-        regexp {(\d+)$} [get_full_name $slice] -> index
-        set stage 1
-        while {[$block findNet trunk_tap_${index}_[expr {$stage + 1}]_net] ne "NULL"} { incr stage }
-        set tap [$block findNet trunk_tap_${index}_${stage}_net]
-        if {$tap eq "NULL"} { error "no tap net for slice $index" }
         set leaf [$block findInst [get_full_name [driver_cell $pin]]]
         set input [$leaf findITerm A]
+        set above [$block findInst [get_full_name [driver_cell [get_pins [$leaf getName]/A]]]]
+        set tap [[$above findITerm A] getNet]
+        if {![string match trunk_tap_* [$tap getName]]} {
+            error "leaf [$leaf getName] of [get_full_name $pin]: [$tap getName] is no trunk tap"
+        }
         set old [[$input getNet] getName]
         $input disconnect
         $input connect $tap
-        puts "leaf [$leaf getName] of slice $index: from $old to [$tap getName]"
+        puts "leaf [$leaf getName] of [get_full_name $pin]: from $old to [$tap getName]"
     }
 }
 hang_leaves_on_taps $slice_clock_pins

@@ -7,8 +7,10 @@
 # halves, then BUFx12f for the two halves, four slice pairs and eight
 # taps, one above each slice clock pin, with repeaters at most 200 um
 # apart. Its wires are 0.16 um wide on M6 and M7, the kit's next width
-# after the minimum, at a fifth of the minimum wire's resistance, and are
-# held to those two layers. Every picosecond of insertion costs the
+# after the minimum, with 0.072 um spacing, and are held to those two
+# layers. The kit's extraction rules know one width a layer, so timing
+# sees the wider spacing but gives the wires a minimum wire's resistance
+# (design review, T1). Every picosecond of insertion costs the
 # south window its derates (specification 6.3): on minimum-width wires,
 # partly on M4, with repeaters 100 um apart, a stage took about 32 ps at
 # SS, and the slice clock pins came at 302 to 307 ps (run 022); wide and
