@@ -636,3 +636,122 @@ are listed below.
      - The old SPEF is deleted first and the DEF afterwards. The repeated
        extractions (about 25 s each) are left.
      - reading of ``flow/common/parasitics.tcl``
+
+
+8. Review of the wide trunk and the leaves on the taps
+=======================================================
+
+The trunk of 0.16-um wires on M6 and M7 with repeaters 200 um apart and
+the slice leaves hung on the taps (commits d983a23 and d1aade3) change
+the clock structure of the top. They were checked by a reviewer with no
+part in them, against the diffs, the build of experiment 024d, its route
+and clock logs, its south-window report and its sign-off slack and clock
+checks, and run 022's build. The reviewer parsed the DEF and SPEF of
+both builds. The cases found are listed below, with T11 and T12 from the
+builds that followed the review (run 024).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The kit's extraction rules hold one width for each layer, so the
+       layout tool's and sign-off's extraction give the 0.16-um trunk
+       the resistance of a minimum-width wire (11.8 ohm/um), where the
+       drawn wire has a fifth of it and more plate capacitance. The
+       extraction does see the wider spacing, which took the coupling of
+       a 188-um stage from 31.0 to 18.9 fF (build 024e against 024d).
+     - medium
+     - Open. Build 024g drew the trunk at minimum width with the same
+       spacing, which sign-off models as drawn, and gave the same
+       insertion, but its leaves did not settle (T12), so the wide trunk
+       stays. Its timing is signed off on a model of a minimum-width wire
+       at its spacing. The trunk is shared by a slice and the top's
+       registers on each tap, so the south window's offset does not
+       depend on its delay.
+     - run 024, builds 024e and 024g
+   * - T2
+     - The pair-output window (setup at SS plus hold at FF) of slices 6
+       and 7 narrowed to 9.7 and 10.3 ps, so the pair outputs no longer
+       have slack to give on every slice, as the route stage's fixed
+       aims assume.
+     - medium
+     - The last leaf sizing weighs all four bounds of each slice. The
+       specification (6.3) gives the narrowest bound of each slice.
+     - ``make south-window``, run 024
+   * - T3
+     - The clock stage balances the slices before their leaves are moved,
+       and its lag loop ends after three rounds without meeting its exit
+       (as in run 022), so its reports do not describe the routed tree.
+     - medium
+     - Open. Moving the leaves in the clock stage instead, after the
+       loop (build 024f), left hold misses of up to 2.8 ps on the south
+       ports, so the move stays in the route stage, where the leaf
+       sizing on sign-off's parasitics sets the slices' offset.
+     - build 024f, run 024
+   * - T4
+     - The leaf's tap was found from the slice's instance name.
+     - low
+     - It is found as the input of the root buffer that drives the leaf,
+       and the stage stops if that is no trunk tap.
+     - route stage of run 024
+   * - T5
+     - A root buffer could be left without a load, and the slice and the
+       top's registers on its tap lose one stage of common clock path.
+     - low
+     - None needed. Every clock buffer drives a net, and the lost
+       common path is about 1 ps at SS.
+     - sign-off slack and clocks, run 024
+   * - T6
+     - The slew at a tap that now drives a leaf directly.
+     - low
+     - None needed. No slew or load violation after the route stage.
+     - sign-off clocks and electrical, run 024
+   * - T7
+     - The 0.16-um wires at 0.072-um spacing sit on the kit's width and
+       spacing rules with no margin, next to the M6 and M7 straps.
+     - low
+     - None needed. The nearest gaps to the straps are 72 nm on M7 and
+       82 nm on M6, and the router reports no violation.
+     - sign-off drc and lvs, run 024
+   * - T8
+     - The change went onto the main line before its B0 round,
+       equivalence, whole sign-off and continuous integration ran.
+     - medium
+     - Run 024 rebuilt and signed off both levels and both revisions
+       from a clean clone.
+     - run 024
+   * - T9
+     - The layout might not rebuild identically from committed files.
+     - low
+     - None needed. The route stage of the commits gave 024d's DEF byte
+       for byte.
+     - run 024
+   * - T10
+     - Comments and documents still gave the old trunk, the old clock
+       figures and the hook list without the new hook.
+     - low
+     - Corrected in the specification, the integration guide, the flow
+       scripts and ``tools/README.rst``.
+     - reading of the documents
+   * - T11
+     - A slower credit repeater can move the credit bounds alone.
+     - low
+     - Dropped. On two slices an LVT repeater cost 5.4 ps of setup at SS
+       for 1.2 ps of hold at FF.
+     - build 024c
+   * - T12
+     - A leaf that the last sizing changes is placed and routed anew, and
+       its slacks then moved by up to 9 ps from the sizing's estimate.
+       Sizing again on the routed leaves (build 024h) swung four slices
+       back and forth between two choices over three passes.
+     - medium
+     - Open. In 024d, and in run 024, every slice ended within 0.9 ps of
+       the estimate, but another placement can miss by more. ``make
+       south-window`` shows each slice's result after routing.
+     - builds 024d, 024g and 024h

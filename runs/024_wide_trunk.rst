@@ -43,6 +43,13 @@ Build Change against commit 0f801b9
       sizing
 024d  as 024b, and each slice's leaf hung on its tap, ahead of the
       root buffer that the tree builder puts on the tap
+024e  as 024b without the wide rule (minimum-width wires held to M6
+      and M7)
+024f  as 024e, and the leaves hung on the taps in the clock stage,
+      after the lag loop
+024g  as 024d with the trunk at minimum width and 0.072 um spacing
+024h  as 024g, and the last leaf sizing repeated on the routed leaves,
+      up to three passes
 ===== ==============================================================
 
 3. Results
@@ -87,6 +94,35 @@ A0 at 740.7 ps) gave:
 
     PASS  clocks       16 of 16 items passed, 236 s
     figures: period_ns=0.7407 setup_slack_ns=0.007547 hold_slack_ns=0.006468
+
+An independent review of 024d (design review, section 8) found that
+the kit's extraction rules hold one width for each layer, so both the
+route stage and sign-off give the 0.16-um trunk a minimum wire's
+resistance (T1). Builds 024e to 024h followed from it:
+
+===================================== ========== ========== ========== ==========
+Figure                                024e       024f       024g       024h
+===================================== ========== ========== ========== ==========
+Slice clock pins, late at SS          300-307 ps 306-310 ps 274-281 ps as 024g
+Top's mean arrival, SS / FF (ps)      543 / 381  547 / 385  517 / 358  as 024g
+Credit window W                       12.9-18.6  12.4-19.4  14.9-20.7  as 024g
+Best worst slack by a clock move      1.6-9.3    0.3-9.7    5.8-10.4   as 024g
+South window, worst slack             0.1 ps     -2.8 ps    -1.4 ps    -1.4 ps
+Route stage, setup / hold             2.6 / 0.1  2.8 / -2.8 5.6 / -1.4 as 024g
+===================================== ========== ========== ========== ==========
+
+Without the wide rule (024e) the insertion went back to run 022's, so the
+gain of 024d comes from the rule after all, through its spacing: the
+extraction sees the wider gap to the neighbours and gave a 188-um stage
+18.9 fF against 31.0 fF. The trunk at minimum width with that spacing
+(024g), which sign-off models as drawn, gave the same insertion and W as
+024d. Its leaves, though, missed their estimates by up to 9 ps once
+routed, and four slices ended 5 to 7 ps below their best. Sizing the
+leaves again on their routed wires (024h) swung those slices between
+two choices and ended where 024g did. Moving the leaves in the clock
+stage (024f) was worse on its own. The wide trunk of 024d therefore
+stays, with T1 open, and the leaves' estimate against their routed
+result is a weakness of the stage (T12).
 
 The changes of 024d were committed as d1aade3, with the hook that holds
 the trunk's layers in d983a23, and the route stage of that commit gave
