@@ -43,7 +43,7 @@ Scan and test mode are given in section 6.
 
 The clock arrivals inside the builder at the slow and fast corners are listed
 below, from the ``clk_core`` and ``clk_fe`` pins, as the route stage and
-the flat timing check of run 022 give them on sign-off's parasitics.
+the flat timing check of run 024 give them on sign-off's parasitics.
 Each figure is the mean of the early and late arrival. The pair and
 credit registers are in the slices, so their clock is the slice pin's
 arrival plus the slice's own insertion.
@@ -51,19 +51,19 @@ arrival plus the slice's own insertion.
 =================================== ================== ==================
 Arrival                             SS                 FF
 =================================== ================== ==================
-clk_core, top registers, mean       541 ps             367 ps
-clk_core, top port registers        within 11 ps of    within 5 ps of
+clk_core, top registers, mean       513 ps             354 ps
+clk_core, top port registers        within 9 ps of     within 5 ps of
                                     the mean           the mean
 Slice pin to slice registers, mean  245.2 ps           164.7 ps
-clk_core, slice registers, mean     522 to 527 ps      362 to 364 ps
+clk_core, slice registers, mean     499 to 505 ps      348 to 352 ps
 clk_fe, top registers, mean         160 ps             102 ps
 clk_fe, top port registers          within 15 ps of    within 8 ps of
                                     the mean           the mean
 =================================== ================== ==================
 
 The registers on port paths are held near the mean, from which the port
-budgets of section 5 count. The slice registers arrive 14 to 19 ps before
-the top's mean at SS and 3 to 5 ps before it at FF. Each slice pin's leaf
+budgets of section 5 count. The slice registers arrive 8 to 14 ps before
+the top's mean at SS and 2 to 6 ps before it at FF. Each slice pin's leaf
 is sized for the slice's own slack on sign-off's parasitics, so the pins
 are not even. The Kirkbean-KMB specification, section 6.3, derives the
 window of the south credit inputs.
@@ -175,9 +175,9 @@ pair* out          clk_core   65%            490.7 ps        464.3 ps
 pair*_credit in    clk_core   65%            490.7 ps        464.3 ps
 ================== ========== ============== =============== ===============
 
-In run 022 the pair outputs and the credit inputs meet these budgets at
-sign-off, the credit inputs by 2.9 ps of setup at SS and 2.3 ps of hold at
-FF, and flat across both levels as well. The signed-off figures are in the README's table. The resets
+In run 024 the pair outputs and the credit inputs meet these budgets at
+sign-off, with the top's worst setup at +7.5 ps at SS and worst hold at
++6.5 ps at FF, and flat across both levels as well. The signed-off figures are in the README's table. The resets
 are asynchronous and carry no budget.
 
 In mode ``shift`` every scan port has 30% of the 5-ns period outside, and the
@@ -333,9 +333,9 @@ and the reference pin's arrival of each clock at SS.
 
 Sign-off chooses its reference registers again in each corner's session,
 on the same parasitics. The flat timing check across both levels (``make
-flat-timing``) reads the standalone SDC of the revision, and in run 022
+flat-timing``) reads the standalone SDC of the revision, and in run 024
 it found the same arrival of the reference register of ``clk_core`` at SS
-as the top's own session (540.5 ps).
+as the top's own session (512.0 ps).
 
 ``make views-check`` reads every standalone SDC in a session of its own and
 requires exactly the worst setup and hold slacks of its source.

@@ -459,7 +459,7 @@ pair* out       FF         hold at the engine                late
 =============== ========== ================================= ====================
 
 The credit input needs the slices late at SS and early at FF, and the pair
-outputs have the slack to give. The top's flow therefore aims the slice
+outputs had the slack to give until run 024 (see below). The top's flow therefore aims the slice
 registers 12 ps after the top's at SS and 10 ps before them at FF when it
 chooses the slice clock leaves, and then keeps the threshold voltage of
 each leaf that leaves the most of the worst slack into and out of its
@@ -554,6 +554,32 @@ Credit inputs, sign-off (views)     setup +2.9 ps (worst   hold +2.3 ps (worst
                                     end)                   end)
 W, flat                             +5.9 ps
 =================================== ====================== ======================
+
+Run 024 lowered the insertion, and with it the derates that W pays. The
+trunk's wires were widened to 0.16 um with 0.072 um spacing on M6 and M7,
+its repeaters set 200 um apart, and each slice leaf hung on its tap
+ahead of the tree builder's root buffer, so that the leaf sizes can move a
+slice both ways. The extraction sees the wider spacing, not the width
+(design review, T1). The figures of the run are listed below, at 714.3 ps
+with 22.3 ps of setup uncertainty (``make south-window``).
+
+=================================== ====================== ======================
+Figure                              Run 022                Run 024
+=================================== ====================== ======================
+Top's registers, mean arrival       540.9 ps SS, 367.0 FF  512.7 ps SS, 354.0 FF
+Slice clock pins, late at SS        302 to 307 ps          270 to 276 ps
+Credit window W, per slice          7.6 to 12.2 ps         14.1 to 19.7 ps
+Pair-output window, per slice       19.5 to 71.1 ps        9.7 to 58.9 ps
+Worst of the four bounds, per slice 2.5 to 4.7 ps          4.2 to 9.1 ps
+Top's sign-off slack at A0          setup +2.9, hold +2.3  setup +7.5, hold +6.5
+=================================== ====================== ======================
+
+With the wider credit window the pair outputs are no longer the bound
+with slack to spare on every slice. On slices 6 and 7 the pair-output
+window (setup at SS plus hold at FF) is 9.7 and 10.3 ps, and sets their
+worst bound, because the leaves' threshold voltages that widen the credit
+window narrow the pair-output window. The last leaf sizing therefore
+weighs all four bounds of each slice.
 
 7. Floorplan
 ============
