@@ -511,8 +511,10 @@ slack and the SPEF of its extraction. The cases found are listed below.
        bound each slice, and since commit c709172 the credit window's
        width: 7.6 to 12.2 ps in run 022, with every slice within 1.6 ps
        of the best that a move of its clock alone can give, so only a
-       wider window would widen the margin.
-     - runs 020 to 023
+       wider window would widen the margin. Run 024 lowered the clock
+       insertion and widened it to 14.1 to 19.7 ps, with each slice's
+       worst bound at 4.2 to 9.1 ps, still from one placement.
+     - runs 020 to 024
    * - L6
      - OpenROAD's extractor stands in for the layout tool's after one
        attempt, the via resistances, and is named in no stamp.
