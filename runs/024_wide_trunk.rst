@@ -192,6 +192,11 @@ routed reports               PASS     slice +15.3 / +17.2 ps; top +4.2 / +4.3 ps
                                       markers
 ============================ ======== ==========================================================
 
+CI (``.ci/run`` on a clean clone with an empty home folder) passed 20 of
+20 steps on commit 20097d3, which carries the route script's new tap
+lookup (review finding T4), in 27 minutes, and its routed DEFs of both
+levels equal this run's.
+
 The flat check's hold at FF (+3.6 ps) is the slice's own, inside the
 slice, and its setup at SS lies on the south ports. ``make
 south-window`` on this build gives 024d's table of section 3.
