@@ -168,6 +168,10 @@ checks that were not run again, such as power and synthesized cells,
 keep their recorded values, which this build's reports meet within 2%
 (power 313.1 mW against 312.8 mW, 11,247 cells against 11,248).
 
+With the renewed records, kmb_top_b0 was signed off again whole on the
+same build (signoff 1.6d, commit 706534f's records): SIGNOFF OPEN, 30
+passed, open only on levels behind the B0 slice's tool rows.
+
 The own checks of ``make signoff`` passed, with the results below.
 
 ============================ ======== ==========================================================
