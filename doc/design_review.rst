@@ -474,7 +474,12 @@ slack and the SPEF of its extraction. The cases found are listed below.
        flow at 22.3 ps: a new placement moved the south window by more
        than the 0.9 ps at stake, and both layouts missed it at sign-off
        (hold -4.0 ps, setup -3.4 ps), so the flow stays at 21.4 ps.
-     - sign-off of kmb_top, runs 020 and 022; slack checks of run 023
+       Build 025a repeated both levels at 22.3 ps on the wide trunk:
+       it passed the slack check, but with +1.1 ps of setup against run
+       025's +7.5 ps, since its new slice finished its pair outputs
+       13 ps nearer the end of its budget.
+     - sign-off of kmb_top, runs 020 and 022; slack checks of runs 023
+       and 025
    * - L2
      - The router's extraction reads one credit input's hold 6.7 ps worse
        than sign-off, not up to 3 ps.

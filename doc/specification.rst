@@ -581,6 +581,15 @@ worst bound, because the leaves' threshold voltages that widen the credit
 window narrow the pair-output window. The last leaf sizing therefore
 weighs all four bounds of each slice.
 
+The top closes its window against the slice's actual pair-output timing,
+not against the slice's share. Run 024's slice, rebuilt unchanged in run
+025, leaves its slowest pair output 10.7 ps inside its 175 ps (at
+714.3 ps with 22.3 ps of uncertainty, on parasitics extracted as sign-off
+extracts them). A slice synthesized and laid out again at 22.3 ps (run
+025, build 025a) ended 2.7 ps past its share, and the top laid out on it
+kept +1.6 ps of pair-output setup at SS on slice 1, where run 025 keeps
++25.9 ps. Neither level's sign-off asks the slice to keep that slack.
+
 7. Floorplan
 ============
 
