@@ -589,6 +589,10 @@ extracts them). A slice synthesized and laid out again at 22.3 ps (run
 025, build 025a) ended 2.7 ps past its share, and the top laid out on it
 kept +1.6 ps of pair-output setup at SS on slice 1, where run 025 keeps
 +25.9 ps. Neither level's sign-off asks the slice to keep that slack.
+Holding the pair outputs 10 ps inside their share in the slice's flow
+(build 025b) moved the loss to the credit input: that slice's view gives
+``pair_credit`` a setup of -102.8 ps at SS, against -120.2 ps in run
+025, and the top missed credit setup by 1.8 ps.
 
 7. Floorplan
 ============

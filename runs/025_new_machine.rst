@@ -29,7 +29,7 @@ FF, from constraints without driving cells).
 
 Beside it, build 025a took up finding L1 again, on the wide trunk of run
 024: the flow at sign-off's 22.3 ps of setup uncertainty instead of
-21.4 ps, at both levels.
+21.4 ps, at both levels; build 025b tested the cause that 025a showed.
 
 2. Clean rebuild and release runs
 =================================
@@ -83,8 +83,8 @@ the views of A0 and B0, and the routed reports (slice +15.3 / +17.2 ps,
 top +4.2 / +4.3 ps, no router marker). ``make south-window`` gives run
 024's table (specification, 6.3).
 
-3. Build 025a: the flow at 22.3 ps on the wide trunk
-====================================================
+3. Builds 025a and 025b: the flow at 22.3 ps on the wide trunk
+==============================================================
 
 A second clone of commit 3ab0d15, with ``build/`` empty, was built with
 ``make route-top south-window views-slice FLOW_UNCERTAINTY_PS=22.3
@@ -131,6 +131,33 @@ stays open: on both trunks the flow at 22.3 ps gave a new slice and a
 new placement that moved the south window by far more than the 0.9 ps at
 stake, and left less margin at sign-off.
 
+Build 025b tested that cause. It is 025a with one more change: the
+slice's flow constraints hold the pair outputs 10 ps inside their share
+(``set_output_delay -max`` raised by 10 ps in
+``constraints/kmb_slice_func.sdc``; sign-off's budget unchanged), so that
+synthesis and repair leave that slack for the top. Its slice (40,705
+cells) gave the pair outputs back their window, but its credit cone came
+out slower: the slice view's setup at ``pair_credit`` at SS is -102.8 ps
+against -120.2 ps in run 025, and the credit window closed.
+
+================================== ======================== ========================
+Figure                             025a                     025b
+================================== ======================== ========================
+Sign-off slack, setup / hold       +1.1 / +9.7 ps           -1.8 / +6.4 ps (3 ends,
+                                                            pair1_credit)
+South window, worst per slice      1.1 to 6.2 ps            -1.6 to 3.6 ps
+Credit window W                    18.7 to 22.1 ps          8.4 to 9.3 ps
+Pair-output window, slices 0-3     7.7 to 11.9 ps           39.9 to 55.6 ps
+================================== ======================== ========================
+
+The three slices of this run, all of the same RTL, differ by 13 ps in
+where their slowest pair output ends against its share (run 025 against
+025a) and by 17.5 ps in the credit setup of their view (run 025 against
+025b), and the top's south margin moves with them. Holding one port group to a stricter budget moved the loss to the
+other. This is recorded as a weakness; a change of the split between the
+levels would be an architecture change, with its own review, and was not
+made in this run.
+
 4. Continuous integration
 =========================
 
@@ -142,8 +169,9 @@ for byte (slice sha256 c6f495f8..., top d9b55f6a...).
 5. Not checked
 ==============
 
-Build 025a was judged by the slack and clock checks alone, without a
-whole sign-off, and its slice was not signed off on its own. The
+Builds 025a and 025b were judged by the slack and clock checks alone,
+without a whole sign-off, and their slices were not signed off on their
+own. Their layouts are not kept. The
 dependence of the top's south margin on the slice's pair-output slack is
 recorded as a weakness in the README; no budget change was tried in
 this run.
