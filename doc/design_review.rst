@@ -479,7 +479,9 @@ slack and the SPEF of its extraction. The cases found are listed below.
        025's +7.5 ps, since its new slice finished its pair outputs
        13 ps nearer the end of its budget. Build 025b held the slice's
        pair outputs 10 ps inside their budget in the flow, and its slice's
-       credit cone came out 17.5 ps slower instead (setup -1.8 ps).
+       credit cone came out 17.5 ps slower instead (setup -1.8 ps);
+       build 025c held the credit input too, and its slice's deeper tree
+       cost the top's credit window (setup -8.9 ps).
      - sign-off of kmb_top, runs 020 and 022; slack checks of runs 023
        and 025
    * - L2

@@ -592,7 +592,11 @@ kept +1.6 ps of pair-output setup at SS on slice 1, where run 025 keeps
 Holding the pair outputs 10 ps inside their share in the slice's flow
 (build 025b) moved the loss to the credit input: that slice's view gives
 ``pair_credit`` a setup of -102.8 ps at SS, against -120.2 ps in run
-025, and the top missed credit setup by 1.8 ps.
+025, and the top missed credit setup by 1.8 ps. Holding the credit
+input inside its share as well (build 025c) gave a slice whose mean
+insertion rose from 236.1 to 271.5 ps at SS; the top clocked its port
+registers about 49 ps later to match, and the derates of that longer
+insertion left a credit window of 5.5 to 6.8 ps.
 
 7. Floorplan
 ============

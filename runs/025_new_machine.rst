@@ -29,7 +29,8 @@ FF, from constraints without driving cells).
 
 Beside it, build 025a took up finding L1 again, on the wide trunk of run
 024: the flow at sign-off's 22.3 ps of setup uncertainty instead of
-21.4 ps, at both levels; build 025b tested the cause that 025a showed.
+21.4 ps, at both levels; builds 025b and 025c tested the cause that
+025a showed.
 
 2. Clean rebuild and release runs
 =================================
@@ -83,8 +84,8 @@ the views of A0 and B0, and the routed reports (slice +15.3 / +17.2 ps,
 top +4.2 / +4.3 ps, no router marker). ``make south-window`` gives run
 024's table (specification, 6.3).
 
-3. Builds 025a and 025b: the flow at 22.3 ps on the wide trunk
-==============================================================
+3. Builds 025a to 025c: the flow at 22.3 ps on the wide trunk
+=============================================================
 
 A second clone of commit 3ab0d15, with ``build/`` empty, was built with
 ``make route-top south-window views-slice FLOW_UNCERTAINTY_PS=22.3
@@ -120,43 +121,62 @@ inside it. Of the 27.7 ps, 14 ps are the slice's mean clock insertion,
 which the budget follows, and 13 ps are lost slack. At the top, slice
 1's arc from clock pin to ``pair_in_row`` reads 416.8 ps against
 382.3 ps, and the top's pair-output setup at SS falls from +25.9 to
-+1.6 ps. The credit inputs moved less: the top's port registers came
-about 15 ps later against the slice pins.
++1.6 ps. The credit window moved the other way: the register to which
+the credit input's port delay refers was clocked 15 ps later at SS and
+the slice pin 5 ps later, and the window widened to 18.7 to 22.1 ps.
 
 The top's south margin thus follows the slice's pair-output timing:
 run 024's slice leaves its pair outputs 10.7 ps inside their 175-ps
 share, and the top's window was closed with that slack, which neither
-level's sign-off asks the slice to keep. The flow stays at 21.4 ps, and finding L1
-stays open: on both trunks the flow at 22.3 ps gave a new slice and a
-new placement that moved the south window by far more than the 0.9 ps at
-stake, and left less margin at sign-off.
+level's sign-off asks the slice to keep. The flow stays at 21.4 ps, and
+finding L1 stays open: on both trunks the flow at 22.3 ps gave a new
+slice and a new placement that moved the south window by far more than
+the 0.9 ps at stake, and left less margin at sign-off.
 
-Build 025b tested that cause. It is 025a with one more change: the
-slice's flow constraints hold the pair outputs 10 ps inside their share
-(``set_output_delay -max`` raised by 10 ps in
-``constraints/kmb_slice_func.sdc``; sign-off's budget unchanged), so that
-synthesis and repair leave that slack for the top. Its slice (40,705
-cells) gave the pair outputs back their window, but its credit cone came
-out slower: the slice view's setup at ``pair_credit`` at SS is -102.8 ps
-against -120.2 ps in run 025, and the credit window closed.
+Builds 025b and 025c tested that cause. Each is 025a with one more
+change to the slice's flow constraints (``constraints/kmb_slice_func.sdc``;
+sign-off's budgets unchanged), so that synthesis and repair leave slack
+for the top: 025b holds the pair outputs 10 ps inside their share
+(``set_output_delay -max`` raised by 10 ps), and 025c holds the credit
+input 10 ps inside its share as well (``set_input_delay -max`` on
+``pair_credit`` raised by 10 ps). The slice view's credit arcs below are
+as the top reads them on slice 1, at SS for setup and FF for hold.
 
-================================== ======================== ========================
-Figure                             025a                     025b
-================================== ======================== ========================
-Sign-off slack, setup / hold       +1.1 / +9.7 ps           -1.8 / +6.4 ps (3 ends,
-                                                            pair1_credit)
-South window, worst per slice      1.1 to 6.2 ps            -1.6 to 3.6 ps
-Credit window W                    18.7 to 22.1 ps          8.4 to 9.3 ps
-Pair-output window, slices 0-3     7.7 to 11.9 ps           39.9 to 55.6 ps
-================================== ======================== ========================
+================================== ============== ============== ============== ==============
+Figure                             Run 025        025a           025b           025c
+================================== ============== ============== ============== ==============
+Slice, synthesized cells           43,444         40,424         40,705         42,859
+Slice mean insertion, SS / FF      236.1 / 160.5  247.4 / 163.1  230.8 / 159.8  271.5 / 181.4
+View setup at pair_credit, SS      -120.2 ps      -122.6 ps      -102.8 ps      -142.0 ps
+View hold at pair_credit, FF       133.3 ps       131.0 ps       127.2 ps       149.7 ps
+Credit reference clock, SS / FF    547 / 331 ps   562 / 342 ps   546 / 329 ps   596 / 359 ps
+Credit window W                    14.1-19.7 ps   18.7-22.1 ps   8.4-9.3 ps     5.5-6.8 ps
+Pair-output window, slices 0-3     38.3-58.9 ps   7.7-11.9 ps    39.9-55.6 ps   38.8-57.7 ps
+South window, worst per slice      4.2 to 9.1 ps  1.1 to 6.2 ps  -1.6 to 3.6 ps -8.8 to -5.0
+                                                                                ps
+Sign-off slack, setup / hold       +7.5 / +6.5    +1.1 / +9.7    -1.8 / +6.4    -8.9 / +8.9
+                                   ps             ps             ps (3 ends)    ps (8 ends)
+================================== ============== ============== ============== ==============
 
-The three slices of this run, all of the same RTL, differ by 13 ps in
+In 025b the pair outputs got their window back, but the slice's credit
+cone came out slower (view setup -102.8 ps against -120.2 ps), and the
+top missed credit setup by 1.8 ps. In 025c the slice met both stricter
+budgets, its credit setup by 22 ps more than run 025's, but its clock
+tree came out 35 ps deeper at SS (mean insertion 271.5 ps). The top
+balances its port registers against the slice registers, so it clocked
+them about 49 ps later at SS and 28 ps later at FF, and the derates and
+corner scaling of that longer insertion took W to 5.5 to 6.8 ps: the
+credit inputs missed setup on all eight slices, by up to 8.9 ps.
+
+The four slices of this run, all of the same RTL, differ by 13 ps in
 where their slowest pair output ends against its share (run 025 against
-025a) and by 17.5 ps in the credit setup of their view (run 025 against
-025b), and the top's south margin moves with them. Holding one port group to a stricter budget moved the loss to the
-other. This is recorded as a weakness; a change of the split between the
-levels would be an architecture change, with its own review, and was not
-made in this run.
+025a), by 17.5 ps in the credit setup of their view (run 025 against
+025b) and by 35 ps in their mean insertion at SS (run 025 against 025c),
+and the top's south margin moves with each. A stricter flow budget on
+one port group moved the loss elsewhere in both tries. This is recorded
+as a weakness. A change of the split between the levels, or a bound on
+the slice's insertion, would be an architecture change with its own
+review, and was not made in this run.
 
 4. Continuous integration
 =========================
@@ -169,9 +189,8 @@ for byte (slice sha256 c6f495f8..., top d9b55f6a...).
 5. Not checked
 ==============
 
-Builds 025a and 025b were judged by the slack and clock checks alone,
+Builds 025a to 025c were judged by the slack and clock checks alone,
 without a whole sign-off, and their slices were not signed off on their
-own. Their layouts are not kept. The
-dependence of the top's south margin on the slice's pair-output slack is
-recorded as a weakness in the README; no budget change was tried in
-this run.
+own. Their layouts are not kept. Why 025c's slice tree came out deeper
+was not traced. The dependence of the top's south margin on the slice's
+port timing and insertion is recorded as a weakness in the README.
