@@ -191,6 +191,8 @@ for byte (slice sha256 c6f495f8..., top d9b55f6a...).
 
 Builds 025a to 025c were judged by the slack and clock checks alone,
 without a whole sign-off, and their slices were not signed off on their
-own. Their layouts are not kept. Why 025c's slice tree came out deeper
-was not traced. The dependence of the top's south margin on the slice's
+own. Their layouts are not kept. 025c's slice tree came out of the tree
+builder one level deeper on the new placement (615 buffers, path depth 7
+to 11, latency 253 to 317 ps, against 545, 6 to 10 and 210 to 277 ps in
+run 025); why the builder chose it there was not traced. The dependence of the top's south margin on the slice's
 port timing and insertion is recorded as a weakness in the README.
