@@ -24,7 +24,7 @@ The machine's notes on the sign-off command were corrected to say that a
 partition's timing view must be written for each corner in a session of
 its own, since with several corners loaded the fast view gets the slow
 delays. Both views scripts already do so (``flow/kmb_slice/views.tcl``,
-``flow/kmb_top/views.tcl``, one laypnr session for each of SS, TT and
+``flow/kmb_top/views.tcl``, one layout-tool session for each of SS, TT and
 FF, from constraints without driving cells).
 
 Beside it, build 025a took up finding L1 again, on the wide trunk of run
@@ -110,9 +110,13 @@ Slice clock pins, late at SS       271 to 276 ps            278 to 283 ps
 025a passes the slack and clock checks, but with 1.1 ps of setup where
 run 025 keeps 7.5 ps. The worst setup is again on the south ports, as in
 023a: on slices 0 to 3 the pair outputs lost most of their window. The
-cause was traced in a timing session of each build on the slice's routed
-database, at 714.3 ps and 22.3 ps, on parasitics extracted as sign-off
-extracts them. The slice synthesized at 22.3 ps is a different netlist,
+cause was traced at 714.3 ps and 22.3 ps, on parasitics extracted as
+sign-off extracts them, with the two reports that commit them as
+``make south-paths-slice`` (the slice's pair outputs against their
+share) and ``make south-paths`` (the south paths of slice 1 at the
+top), in ``scripts/south_paths_slice.tcl`` and
+``scripts/south_paths.tcl``. The top's figures of the builds below come
+from ``make south-paths`` and ``make south-window``. The slice synthesized at 22.3 ps is a different netlist,
 and its slowest pair output (``pair_kernel[22]``, from
 ``u_compactor.head[30]`` through three hold buffers) arrives at 430.3 ps,
 2.7 ps after its budget; in run 025's slice the slowest

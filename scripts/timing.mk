@@ -4,7 +4,7 @@
 
 include tools/timing.mk
 
-.PHONY: timing-checks vt-share vt-share-slice vt-share-top clock-tree clock-tree-slice south-window \
+.PHONY: timing-checks vt-share vt-share-slice vt-share-top clock-tree clock-tree-slice south-window south-paths south-paths-slice \
     clock-tree-top flat-timing flat-timing-b0 latency
 
 TIMING_BUILD ?= build/timing
@@ -191,3 +191,26 @@ south-window:
 	    $(PNR) scripts/south_window.tcl > $(TIMING_BUILD)/south_window.log 2>&1 && [ -s $(TIMING_BUILD)/south_window.txt ] || \
 	    { echo "FAIL south_window: no report, see $(TIMING_BUILD)/south_window.log"; exit 1; }
 	@cat $(TIMING_BUILD)/south_window.txt
+
+# The south-port paths of one slice in full (SOUTH_SLICE, default 1), for
+# tracing what moved a bound of the south window. A report, not a check.
+SOUTH_SLICE ?= 1
+south-paths:
+	@mkdir -p $(TIMING_BUILD)
+	@CORE_PERIOD_PS=714.3 CORE_UNCERTAINTY_PS=22.3 SOUTH_SLICE=$(SOUTH_SLICE) $(TOP_ENV) \
+	    $(PNR) scripts/south_paths.tcl > $(TIMING_BUILD)/south_paths_$(SOUTH_SLICE).txt 2>&1 && \
+	    grep -q "slack (" $(TIMING_BUILD)/south_paths_$(SOUTH_SLICE).txt || \
+	    { echo "FAIL south_paths: no path, see $(TIMING_BUILD)/south_paths_$(SOUTH_SLICE).txt"; exit 1; }
+	@grep -E "^====|library (setup|hold) time|clock network delay|external delay|clk_core \(kmb_slice\)|slack \(" \
+	    $(TIMING_BUILD)/south_paths_$(SOUTH_SLICE).txt
+
+# The slice's pair outputs against its own south share, on sign-off's
+# extraction of the routed slice. A report, not a check.
+south-paths-slice:
+	@mkdir -p $(TIMING_BUILD)/south_work
+	@CORE_PERIOD_PS=714.3 CORE_UNCERTAINTY_PS=22.3 LIB_CORNER=SS BUILD_DIR=$(SLICE_BUILD) \
+	    SDC_FILE=constraints/kmb_slice_func.sdc SOUTH_WORK=$(TIMING_BUILD)/south_work \
+	    $(PNR) scripts/south_paths_slice.tcl > $(TIMING_BUILD)/south_paths_slice.txt 2>&1 && \
+	    grep -q "slack (" $(TIMING_BUILD)/south_paths_slice.txt || \
+	    { echo "FAIL south_paths_slice: no path, see $(TIMING_BUILD)/south_paths_slice.txt"; exit 1; }
+	@sed -n '/^==== pair outputs/,/slack (/p' $(TIMING_BUILD)/south_paths_slice.txt
