@@ -188,7 +188,9 @@ review, and was not made in this run.
 CI (``.ci/run`` on another clean clone of commit 3ab0d15, with an empty
 home folder) passed 20 of 20 steps in 29 minutes, beside the B0 part of
 the clean run. Its routed DEFs of both levels equal the clean run's byte
-for byte (slice sha256 c6f495f8..., top d9b55f6a...).
+for byte (slice sha256 c6f495f8..., top d9b55f6a...). CI passed 20 of
+20 steps again on commit 5d968ef (tag v1.2, which adds the records and
+two reports) in 26 minutes, with the same routed DEFs.
 
 5. Not checked
 ==============
