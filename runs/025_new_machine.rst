@@ -43,7 +43,12 @@ run 024's record gives came out the same, to the last digit printed. The
 but for two that run 024 did not renew, the A0 and B0 tops' power
 (312.755 and 317.641 mW recorded, 313.10 and 317.98 mW in runs 024 and
 025) and synthesized cells (11,248 recorded, 11,247), which the record
-check allows within its 2%. The verdicts of signoff 1.6d are listed below.
+check allows within its 2%. A renewal of those two after the clean run
+(``--record --only size,power`` on its build) was discarded: run after
+the B0 slice's sign-off, the A0 top's power check counted each slice at
+the B0 slice's 38.14 mW, not the A0 slice's 37.59 mW, and read
+317.57 mW. In ``make signoff`` the A0 top runs before the B0 slice and
+reads 313.10 mW. The recorded values stay. The verdicts of signoff 1.6d are listed below.
 
 ============== ================ ==================================================================
 Configuration  Verdict          Failed or open
