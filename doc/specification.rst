@@ -65,7 +65,9 @@ given in the interface specification, section 1.
 
 Depth 4 still leaves the design above the estimate. The synthesized slice has
 about 43,000 cells and the top about 11,000 of its own, about 359,000 in all
-against 320,000 (run 013, table in section 11). Halving the depth halves the
+against 320,000 (run 013, table in section 11). The requirements expect the
+total to fall to about 210,000 at depth 4, and the design is 71% above that
+figure. Halving the depth halves the
 banks' words, but most of the slice's logic does not shrink with it. The
 4,608 occupancy flops, the search over 2,116 inner columns, the query's
 rotation and 27-slot select, the compactor and the scatter's queues are sized
@@ -883,17 +885,18 @@ on the interface:
 The cell estimates and limits are listed below with the synthesized counts
 at depth 4 (run 013).
 
-=============== ================= ================= ==================
-Level           Estimate          Limit             Synthesized
-=============== ================= ================= ==================
-kmb_slice       about 36,000      72,000            43,462
-kmb_top         about 32,000      64,000            11,261
-Design          about 320,000     none              358,957
-=============== ================= ================= ==================
+=============== ================= ================= ================= ==================
+Level           Estimate          Estimate, depth 4 Limit             Synthesized
+=============== ================= ================= ================= ==================
+kmb_slice       about 36,000      about 22,000      72,000            43,462
+kmb_top         about 32,000      about 32,000      64,000            11,261
+Design          about 320,000     about 210,000     none              358,957
+=============== ================= ================= ================= ==================
 
-The design estimate is 8 x 36,000 + 32,000 = 320,000 cells, and the
-synthesized total is 8 x 43,462 + 11,261 = 358,957. The reasons for the
-difference are given in section 2. At most 35% of the
+The design estimate is 8 x 36,000 + 32,000 = 320,000 cells, and about
+210,000 at depth 4, where the slice share is about 22,000. The synthesized
+total is 8 x 43,462 + 11,261 = 358,957. The reasons for the difference are
+given in section 2. At most 35% of the
 cells of every level may be SLVT. An ECO may touch at most 4% of a level's
 instances, and a touched instance can add at most one SLVT cell, so A0 is
 held to at most 31% to leave B0 within 35%.
