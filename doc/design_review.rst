@@ -659,7 +659,8 @@ part in them, against the diffs, the build of experiment 024d, its route
 and clock logs, its south-window report and its sign-off slack and clock
 checks, and run 022's build. The reviewer parsed the DEF and SPEF of
 both builds. The cases found are listed below, with T11 and T12 from the
-builds that followed the review (run 024).
+builds that followed the review (run 024), and T13 from the south-port
+paths of run 025.
 
 .. list-table::
    :header-rows: 1
@@ -766,3 +767,16 @@ builds that followed the review (run 024).
        the estimate, but another placement can miss by more. ``make
        south-window`` shows each slice's result after routing.
      - builds 024d, 024g and 024h
+   * - T13
+     - The specification gave the leaves' threshold voltages as the cause
+       of the narrow pair-output windows of slices 6 and 7. The paths
+       show the common clock path instead: the pair outputs' port delays
+       count from a register on slice 2's tap, and the timer credits
+       each slice's shared clock path against it, 30.8 to 49.6 ps over
+       setup and hold on slices 0 to 3 and 8.1 ps on slices 4 to 7.
+     - low
+     - Specification 6.3 corrected, with the credit of each slice. ``make
+       south-paths`` now prints the pair outputs' hold path as well, with
+       the credit of both paths. The layout does not choose that
+       register, so the design is unchanged.
+     - ``make south-paths`` and ``make south-window`` on run 025's build

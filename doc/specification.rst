@@ -427,7 +427,7 @@ Top share                       61.9 ps            52.7 ps
 The top's share pays for three things. The first is the repeater. The second
 is the derates on the clock paths, because the launch of a credit takes the
 reference register's late arrival and its capture the slice pin's early
-one, and port delays get no common-path credit. The third is the offset
+one, and input delays get no common-path credit. The third is the offset
 between the slice registers (slice pin plus the slice's mean insertion) and
 the top's mean register arrival, counted positive when the slice registers
 come later. The terms at each corner are listed below, as measured in run
@@ -489,7 +489,7 @@ Term of W                           How the layout changes it
 =================================== =============================================
 Clock derates                       5% of the reference register's and of the
                                     slice pin's clock path, which share no part
-                                    that a port delay can credit
+                                    that an input delay can credit
 Corner scaling                      the top's register clocks slowing more from
                                     FF to SS than the slice registers do
 Data path                           the repeater's and the slice cone's delay at
@@ -579,9 +579,43 @@ Top's sign-off slack at A0          setup +2.9, hold +2.3  setup +7.5, hold +6.5
 With the wider credit window the pair outputs are no longer the bound
 with slack to spare on every slice. On slices 6 and 7 the pair-output
 window (setup at SS plus hold at FF) is 9.7 and 10.3 ps, and sets their
-worst bound, because the leaves' threshold voltages that widen the credit
-window narrow the pair-output window. The last leaf sizing therefore
-weighs all four bounds of each slice.
+worst bound. The last leaf sizing therefore weighs all four bounds of
+each slice.
+
+The pair-output windows of slices 4 to 7 are narrower than those of
+slices 0 to 3 mainly because of the common clock path. The pair outputs'
+port delays count from one register of the distributor
+(``u_distributor.slice_stage[2].feed_word[71]`` in run 025), which is
+clocked from slice 2's trunk tap, and the timer credits the clock path
+that a slice's pair registers share with it (clock reconvergence
+pessimism removal) to both the setup at SS and the hold at FF. Slices 0
+to 3 share the trunk's first half (``trunk_half_0``) with that register,
+and slices 4 to 7 only the root buffer. The credit inputs get no such
+credit, since their launch is the port delay itself. The figures of run
+025 are listed below, from ``make south-paths`` and ``make
+south-window`` at 714.3 ps with 22.3 ps of uncertainty.
+
+======= ============ ============ ============= ================= ==============
+Slice   Credit,      Credit,      Credit, both  Pair-output       Window less
+        setup SS     hold FF                    window            the credit
+======= ============ ============ ============= ================= ==============
+0       18.0 ps      12.8 ps      30.8 ps       46.5 ps           15.7 ps
+1       18.0 ps      12.8 ps      30.8 ps       38.3 ps           7.5 ps
+2       28.8 ps      20.9 ps      49.6 ps       58.9 ps           9.3 ps
+3       24.7 ps      17.9 ps      42.6 ps       53.6 ps           11.0 ps
+4       5.3 ps       2.8 ps       8.1 ps        20.5 ps           12.4 ps
+5       5.3 ps       2.8 ps       8.1 ps        15.4 ps           7.3 ps
+6       5.3 ps       2.8 ps       8.1 ps        9.7 ps            1.6 ps
+7       5.3 ps       2.8 ps       8.1 ps        10.3 ps           2.2 ps
+======= ============ ============ ============= ================= ==============
+
+The register to which the port delays refer is the one that sign-off's
+constraint helper finds at the mean arrival of the top's registers, so
+the layout does not choose it. Slices on the other half of the trunk
+from it lose about 23 ps of pair-output window against slices 0 and 1.
+Less the credit, the windows spread from 1.6 to 15.7 ps, which the
+slowest and the fastest pair output of each slice, its repeaters and its
+leaf set.
 
 The top closes its window against the slice's actual pair-output timing,
 not against the slice's share. Run 024's slice, rebuilt unchanged in run

@@ -201,7 +201,7 @@ south-paths:
 	    $(PNR) scripts/south_paths.tcl > $(TIMING_BUILD)/south_paths_$(SOUTH_SLICE).txt 2>&1 && \
 	    grep -q "slack (" $(TIMING_BUILD)/south_paths_$(SOUTH_SLICE).txt || \
 	    { echo "FAIL south_paths: no path, see $(TIMING_BUILD)/south_paths_$(SOUTH_SLICE).txt"; exit 1; }
-	@grep -E "^====|library (setup|hold) time|clock network delay|external delay|clk_core \(kmb_slice\)|slack \(" \
+	@grep -E "^====|library (setup|hold) time|clock network delay|external delay|reconvergence|clk_core \(kmb_slice\)|slack \(" \
 	    $(TIMING_BUILD)/south_paths_$(SOUTH_SLICE).txt
 
 # The slice's pair outputs against its own south share, on sign-off's
