@@ -177,8 +177,17 @@ pair*_credit in    clk_core   65%            490.7 ps        464.3 ps
 
 In run 024 the pair outputs and the credit inputs meet these budgets at
 sign-off, with the top's worst setup at +7.5 ps at SS and worst hold at
-+6.5 ps at FF, and flat across both levels as well. The signed-off figures are in the README's table. The resets
-are asynchronous and carry no budget.
++6.5 ps at FF, and flat across both levels as well. The signed-off
+figures are in the README's table. The resets are asynchronous and carry
+no budget.
+
+The pair outputs' margins include the credit that the timer gives for
+the clock path shared by each slice's pair registers and the reference
+register, which sits on slice 2's trunk tap. Over setup at SS and hold
+at FF that credit is 31 to 50 ps on slices 0 to 3 and 8 ps on slices 4
+to 7 (run 025, specification section 6.3). In the chip's own timing the
+engines' clock paths take the reference register's place, and the credit
+then follows the chip's clock tree. The credit inputs get no such credit.
 
 In mode ``shift`` every scan port has 30% of the 5-ns period outside, and the
 other ports keep the shares above, taken of the shift period.
