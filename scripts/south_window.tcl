@@ -18,6 +18,10 @@
 # best move of the slice clock alone would leave: a move by d adds d to
 # the two slacks that a later clock improves and takes it from the other
 # two, so the best worst slack is the least half-sum of one of each.
+# Last, out_credit: the common-path credit that the timer gives the worst
+# pair-output setup and hold paths against the register from which the
+# port delays count, which is part of out_W and which no move of the
+# slice clock below its tap changes (specification 6.3).
 # A slack that the timer does not find stops the report with an error.
 
 source flow/kmb_top/setup.tcl
@@ -39,12 +43,20 @@ proc worst_slack {args} {
     format %6.1f [get_property [lindex $paths 0] slack]
 }
 
+proc common_path_credit {args} {
+    with_output_to_variable text { report_checks {*}$args -format full }
+    if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit]} {
+        error "no common-path credit line for $args"
+    }
+    expr {abs($credit)}
+}
+
 set handle [open $out_file w]
 puts $handle [format "south window at %s ps, setup uncertainty %s ps, on %s" \
     $::env(CORE_PERIOD_PS) $::env(CORE_UNCERTAINTY_PS) $spef_file]
-puts $handle [format "%-6s %12s %12s %12s %12s %10s %10s %8s %9s %9s %9s" slice \
+puts $handle [format "%-6s %12s %12s %12s %12s %10s %10s %8s %9s %9s %9s %11s" slice \
     "credit_su_SS" "credit_ho_FF" "out_su_SS" "out_ho_FF" "clk_late" "clk_early" worst \
-    credit_W out_W best]
+    credit_W out_W best out_credit]
 set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == kmb_slice"] { get_full_name $cell }]]
 if {[llength $slices] != 8} { error "found [llength $slices] slices, not 8" }
 foreach name $slices {
@@ -65,11 +77,13 @@ foreach name $slices {
             lappend best [expr {($later + $earlier) / 2.0}]
         }
     }
-    puts $handle [format "%-6s %12s %12s %12s %12s %10s %10s %8s %9.1f %9.1f %9.1f" $index {*}$figures \
+    set out_credit [expr {[common_path_credit -scenes func_slow -path_delay max -from $slice -to $outputs] \
+                        + [common_path_credit -scenes func_fast -path_delay min -from $slice -to $outputs]}]
+    puts $handle [format "%-6s %12s %12s %12s %12s %10s %10s %8s %9.1f %9.1f %9.1f %11.1f" $index {*}$figures \
         [format %6.1f [get_property $clock_pin arrival_max_rise]] \
         [format %6.1f [get_property $clock_pin arrival_min_rise]] \
         [format %6.1f [tcl::mathfunc::min {*}$figures]] \
         [expr {$credit_setup + $credit_hold}] [expr {$out_setup + $out_hold}] \
-        [tcl::mathfunc::min {*}$best]]
+        [tcl::mathfunc::min {*}$best] $out_credit]
 }
 close $handle
