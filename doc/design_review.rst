@@ -659,8 +659,8 @@ part in them, against the diffs, the build of experiment 024d, its route
 and clock logs, its south-window report and its sign-off slack and clock
 checks, and run 022's build. The reviewer parsed the DEF and SPEF of
 both builds. The cases found are listed below, with T11 and T12 from the
-builds that followed the review (run 024), and T13 from the south-port
-paths of run 025.
+builds that followed the review (run 024), and T13 and T14 from the
+south-port paths of run 025.
 
 .. list-table::
    :header-rows: 1
@@ -771,12 +771,30 @@ paths of run 025.
      - The specification gave the leaves' threshold voltages as the cause
        of the narrow pair-output windows of slices 6 and 7. The paths
        show the common clock path instead: the pair outputs' port delays
-       count from a register on slice 2's tap, and the timer credits
-       each slice's shared clock path against it, 30.8 to 49.6 ps over
-       setup and hold on slices 0 to 3 and 8.1 ps on slices 4 to 7.
+       count from a register on slice 2's tap, and the layout tool's
+       timer credits each slice's shared clock path against it, 30.8 to
+       49.6 ps over setup and hold on slices 0 to 3 and 8.1 ps on slices
+       4 to 7.
      - low
      - Specification 6.3 corrected, with the credit of each slice. ``make
-       south-paths`` now prints the pair outputs' hold path as well, with
-       the credit of both paths. The layout does not choose that
-       register, so the design is unchanged.
+       south-paths`` now prints the pair outputs' hold path as well, and
+       ``make south-window`` the credit of each slice. The layout does
+       not choose that register, so the design is unchanged.
      - ``make south-paths`` and ``make south-window`` on run 025's build
+   * - T14
+     - The route stage's leaf trims and the project's south-port reports
+       read the pair outputs with the layout tool's timer, which takes
+       the reference register's early arrival for setup and its late one
+       for hold. Sign-off's timer takes the other two and reads the pair
+       outputs about 40 to 64 ps more leniently, so only the credit
+       window bounds the south ports there. A slice whose pair outputs
+       end later has its clock trimmed for a bound that sign-off does not
+       see: build 025a's sign-off read +1.1 ps of setup on
+       ``pair0_credit`` while its pair outputs kept +60.9 ps.
+     - medium
+     - Open. The layouts meet both readings (run 025). Trimming the
+       leaves on sign-off's reading of the pair outputs changes the top's
+       layout, and is left for a run that can be followed by a clean
+       sign-off. The figures of both timers are in specification 6.3.
+     - flat check of run 025's build in both timers; sign-off slack of
+       build 025a

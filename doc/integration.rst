@@ -181,13 +181,17 @@ sign-off, with the top's worst setup at +7.5 ps at SS and worst hold at
 figures are in the README's table. The resets are asynchronous and carry
 no budget.
 
-The pair outputs' margins include the credit that the timer gives for
-the clock path shared by each slice's pair registers and the reference
-register, which sits on slice 2's trunk tap. Over setup at SS and hold
-at FF that credit is 31 to 50 ps on slices 0 to 3 and 8 ps on slices 4
-to 7 (run 025, specification section 6.3). In the chip's own timing the
-engines' clock paths take the reference register's place, and the credit
-then follows the chip's clock tree. The credit inputs get no such credit.
+Timers differ in how they read an output delay that counts from a
+``-reference_pin`` register. OpenROAD's, which sign-off uses, takes the
+register's late arrival for setup and its early arrival for hold, with no
+shared-path credit. The layout tool's timer takes the early arrival for
+setup and the late one for hold, and credits the clock path that the pair
+register shares with the reference register. On run 025's layouts the
+pair outputs' worst setup at SS reads +67.7 ps in the first and +4.3 ps in
+the second, and the worst hold at FF +45.7 ps and +5.3 ps (specification,
+section 6.3). The layouts meet both readings. The credit inputs read the
+same in both. In the chip's own timing the engines' clock paths take the
+reference register's place.
 
 In mode ``shift`` every scan port has 30% of the 5-ns period outside, and the
 other ports keep the shares above, taken of the shift period.

@@ -582,18 +582,43 @@ window (setup at SS plus hold at FF) is 9.7 and 10.3 ps, and sets their
 worst bound. The last leaf sizing therefore weighs all four bounds of
 each slice.
 
-The pair-output windows of slices 4 to 7 are narrower than those of
-slices 0 to 3 mainly because of the common clock path. The pair outputs'
-port delays count from one register of the distributor
-(``u_distributor.slice_stage[2].feed_word[71]`` in run 025), which is
-clocked from slice 2's trunk tap, and the timer credits the clock path
-that a slice's pair registers share with it (clock reconvergence
-pessimism removal) to both the setup at SS and the hold at FF. Slices 0
-to 3 share the trunk's first half (``trunk_half_0``) with that register,
-and slices 4 to 7 only the root buffer. The credit inputs get no such
-credit, since their launch is the port delay itself. The figures of run
-025 are listed below, from ``make south-paths`` and ``make
-south-window`` at 714.3 ps with 22.3 ps of uncertainty.
+The pair-output figures above, and those of the route stage, ``make
+south-window``, ``make south-paths`` and ``make flat-timing``, come from the
+layout tool's timer. Sign-off's timer (OpenROAD's) reads the pair outputs
+far more leniently from the same netlists, parasitics and constraints,
+because the two take different arrivals of the register from which an
+output delay counts (``-reference_pin``). The layout tool's timer treats
+that register as the capture of the outside path. It takes the register's
+early arrival for setup and its late one for hold, and credits back the
+clock path that the pair register shares with it (clock reconvergence
+pessimism removal). Sign-off's timer takes the late arrival for setup and
+the early one for hold, with no shared-path credit. At SS the reference
+register's two arrivals lie 68.7 ps apart in run 025 (477.7 and 546.4 ps).
+The credit inputs, whose port delay is the launch, read the same in both.
+The flat check of run 025's build at 740.7 ps, run in each timer, gave the
+figures below (``tools/README.rst``, section 4).
+
+=============================== ==================== ====================
+Worst slack                     Layout tool's timer  Sign-off's timer
+=============================== ==================== ====================
+Pair outputs, setup at SS       +4.3 ps              +67.7 ps
+Pair outputs, hold at FF        +5.3 ps              +45.7 ps
+Credit inputs, setup at SS      +8.5 ps              +8.5 ps
+Credit inputs, hold at FF       +5.5 ps              +5.6 ps
+=============================== ==================== ====================
+
+Sign-off's own run of kmb_top read the pair outputs at +67.9 ps of setup at
+SS and +44.7 ps of hold at FF, so at sign-off only the credit window W
+bounds the south ports.
+
+In the layout tool's reading the shared-path credit also makes the
+pair-output windows of slices 4 to 7 narrower than those of slices 0 to 3.
+The reference register of the route stage's session
+(``u_distributor.slice_stage[2].feed_word[71]`` in run 025) is clocked from
+slice 2's trunk tap. Slices 0 to 3 share the trunk's first half
+(``trunk_half_0``) with it, and slices 4 to 7 only the root buffer. The
+credit of each slice, read by ``make south-paths`` and ``make
+south-window`` at 714.3 ps with 22.3 ps of uncertainty, is listed below.
 
 ======= ============ ============ ============= ================= ==============
 Slice   Credit,      Credit,      Credit, both  Pair-output       Window less
@@ -609,13 +634,12 @@ Slice   Credit,      Credit,      Credit, both  Pair-output       Window less
 7       5.3 ps       2.8 ps       8.1 ps        10.3 ps           2.2 ps
 ======= ============ ============ ============= ================= ==============
 
-The register to which the port delays refer is the one that sign-off's
-constraint helper finds at the mean arrival of the top's registers, so
-the layout does not choose it. Slices on the other half of the trunk
-from it lose about 23 ps of pair-output window against slices 0 and 1.
-Less the credit, the windows spread from 1.6 to 15.7 ps, which the
-slowest and the fastest pair output of each slice, its repeaters and its
-leaf set.
+The route stage's leaf trims run in the layout tool, so they weigh these
+pair-output bounds as well as the credit bounds. The layouts therefore meet
+both readings, but on a slice whose pair outputs end later the trims give
+up credit margin for a bound that sign-off does not see. In build 025a,
+sign-off read the worst setup (+1.1 ps) on ``pair0_credit``, while the pair
+outputs kept +60.9 ps (design review, T14).
 
 The top closes its window against the slice's actual pair-output timing,
 not against the slice's share. Run 024's slice, rebuilt unchanged in run
@@ -623,8 +647,9 @@ not against the slice's share. Run 024's slice, rebuilt unchanged in run
 714.3 ps with 22.3 ps of uncertainty, on parasitics extracted as sign-off
 extracts them). A slice synthesized and laid out again at 22.3 ps (run
 025, build 025a) ended 2.7 ps past its share, and the top laid out on it
-kept +1.6 ps of pair-output setup at SS on slice 1, where run 025 keeps
-+25.9 ps. Neither level's sign-off asks the slice to keep that slack.
+kept +1.6 ps of pair-output setup at SS on slice 1 in the layout tool's
+reading, where run 025 keeps +25.9 ps. Neither level's sign-off asks the
+slice to keep that slack.
 Holding the pair outputs 10 ps inside their share in the slice's flow
 (build 025b) moved the loss to the credit input: that slice's view gives
 ``pair_credit`` a setup of -102.8 ps at SS, against -120.2 ps in run

@@ -207,3 +207,18 @@ builder one level deeper on the new placement (615 buffers, path depth 7
 to 11, latency 253 to 317 ps, against 545, 6 to 10 and 210 to 277 ps in
 run 025); why the builder chose it there was not traced. The dependence of the top's south margin on the slice's
 port timing and insertion is recorded as a weakness in the README.
+
+6. Later reading
+================
+
+The pair-output figures of this record (the pair-output windows and the
+top's pair-output setup of 025a) are the layout tool's reading. Its timer
+takes the reference register of an output delay as a capture, and
+sign-off's timer reads the same paths 40 to 64 ps more leniently
+(specification 6.3). In sign-off's slack check of build 025a the worst
+setup, +1.1 ps, is on ``pair0_credit``, and the pair outputs keep
++60.9 ps of setup at SS and +50.8 ps of hold at FF. The worst setup of
+025b and 025c is on ``pair1_credit`` and ``pair7_credit``. The loss in
+025a thus reached sign-off through the credit inputs, where the route
+stage's leaf trims had placed the slice clocks for the tighter reading of
+the pair outputs (design review, T14).
