@@ -146,18 +146,23 @@ eco-equiv: $(B0_SLICE_BUILD)/route.odb $(B0_TOP_BUILD)/route.odb
 # ----------------------------------------------------------------------
 
 # ECO_BAD=1 moves a macro, resizes every twentieth cell, drops a grid
-# shape and counts every cell as SLVT, and each level must fail.
+# shape, counts every cell as SLVT and changes the last byte of each file
+# compared with A0's, and each level must fail.
 ECO_TOUCH_PCT ?= 4
 ECO_SLVT_PCT  ?= 35
 ECO_BAD       ?=
 
-# $(call eco_check,LEVEL,BUILD)
+# The slice's round changes nothing, so its routed DEF and GDS, which the
+# B0 slice is signed off on, must also equal A0's byte for byte.
+# $(call eco_check,LEVEL,BUILD,EXTRA)
 eco_check = python3 scripts/eco_check.py --level $(1) --a0-def $(2)/a0_start.def --b0-def $(2)/route.def \
-    --netlist $(2)/route.v --touch-limit $(ECO_TOUCH_PCT) --slvt-limit $(ECO_SLVT_PCT) $(if $(ECO_BAD),--bad)
+    --netlist $(2)/route.v --touch-limit $(ECO_TOUCH_PCT) --slvt-limit $(ECO_SLVT_PCT) $(if $(ECO_BAD),--bad) $(3)
+B0_SLICE_SAME = --same $(SLICE_BUILD)/final.def $(B0_SLICE_BUILD)/final.def \
+    --same $(SLICE_BUILD)/final.gds $(B0_SLICE_BUILD)/final.gds
 
 eco-check:
 	@status=0; \
-	$(call eco_check,kmb_slice,$(B0_SLICE_BUILD)) || status=1; \
+	$(call eco_check,kmb_slice,$(B0_SLICE_BUILD),$(B0_SLICE_SAME)) || status=1; \
 	$(call eco_check,kmb_top,$(B0_TOP_BUILD)) || status=1; \
 	exit $$status
 

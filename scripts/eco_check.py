@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import hashlib
 import os
 import re
 import sys
@@ -97,6 +98,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="B0 netlist, for the SLVT share")
     parser.add_argument("--touch-limit", type=float, default=4.0, help="largest share of touched instances, percent")
     parser.add_argument("--slvt-limit", type=float, default=35.0, help="largest SLVT share, percent")
+    parser.add_argument("--same", nargs=2, action="append", default=[], metavar=("A0", "B0"),
+                        help="a B0 file that must equal its A0 file byte for byte (a level with no ECO)")
     parser.add_argument("--bad", action="store_true", help="spoil the B0 layout, so that every check must fail")
     options = parser.parse_args()
     level = options.level
@@ -196,6 +199,35 @@ def main():
         failed.append("grid")
     else:
         print(f"PASS grid {level}: {len(a0_grid)} special nets, {shapes} shapes and vias unchanged")
+
+    # ------------------------------------------------------------------
+    # Files equal to A0's, for a level whose round changes nothing
+    # ------------------------------------------------------------------
+
+    for a0_path, b0_path in options.same:
+        try:
+            with open(a0_path, "rb") as handle:
+                a0_bytes = handle.read()
+            with open(b0_path, "rb") as handle:
+                b0_bytes = handle.read()
+        except OSError as error:
+            print(f"FAIL same {level}: {error}")
+            failed.append("same")
+            continue
+        if options.bad and b0_bytes:
+            b0_bytes = b0_bytes[:-1] + bytes([b0_bytes[-1] ^ 1])
+        a0_sum = hashlib.sha256(a0_bytes).hexdigest()
+        b0_sum = hashlib.sha256(b0_bytes).hexdigest()
+        if not a0_bytes:
+            print(f"FAIL same {level}: {a0_path} is empty")
+            failed.append("same")
+        elif a0_bytes != b0_bytes:
+            print(f"FAIL same {level}: {b0_path} (sha256 {b0_sum[:16]}) differs from {a0_path} "
+                  f"(sha256 {a0_sum[:16]})")
+            failed.append("same")
+        else:
+            print(f"PASS same {level}: {b0_path} equals {a0_path} byte for byte, "
+                  f"{len(a0_bytes)} bytes, sha256 {a0_sum[:16]}")
 
     if failed:
         print(f"FAIL eco_check {level}: {', '.join(failed)}")
