@@ -172,9 +172,10 @@ doc-images: $(TOP_BUILD)/route_cells.png $(SLICE_BUILD)/route.png
 # Each level and revision is signed off on its own routed GDS, the slice
 # first, since the top's levels check reads the slice's run, and A0 ahead
 # of B0, whose layouts are ECO rounds on A0's. A level that fails does not
-# stop the others, and the target fails at the end if one did. A release
-# run gives SIGNOFF_ARGS="--release --record".
-SIGNOFF_ARGS ?=
+# stop the others, and the target fails at the end if one did. All four
+# are release runs; the release itself also records their figures with
+# SIGNOFF_ARGS="--release --record".
+SIGNOFF_ARGS ?= --release
 signoff_run   = signoff run signoff/$(1).toml -j 8 --out build/signoff/$(1) $(SIGNOFF_ARGS)
 
 .PHONY: signoff own-checks

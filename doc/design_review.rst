@@ -798,3 +798,50 @@ south-port paths of run 025.
        sign-off. The figures of both timers are in specification 6.3.
      - flat check of run 025's build in both timers; sign-off slack of
        build 025a
+
+9. Review of the B0 slice's sign-off
+====================================
+
+Until run 025 the pending list held two 'tool:' rows for the B0 slice
+(``kmb_slice_b0:frozen`` and ``kmb_slice_b0:goals:touched_share``), the B0
+top's levels check behind them, and a project row for B0's setup
+uncertainty. Reading the sign-off command's frozen check (``signoff help
+logic``) against the B0 slice's configuration and build showed that none
+of them was a fault of the command or a miss of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The B0 slice's configuration held a ``[frozen]`` table whose start
+       was the A0 slice's routed layout. The frozen check is for a fix or
+       an ECO and compares a changed layout with its start. The slice is
+       built against 714.3 ps so that B0 leaves it as it is
+       (specification 12.1), its round finds no end that misses there,
+       and the command refused to compare the layout with itself. That
+       refusal is the command's correct answer, so the two rows were no
+       tool fault, and they kept B0 from sign-off at both levels.
+     - serious
+     - The B0 slice is signed off as the A0 slice's routed layout at
+       714.3 ps, with no ``[frozen]`` table and no touched-share goal,
+       and keeps its period goal. The round still runs and reports its
+       slacks, and ``make eco-check`` shows that the B0 slice's routed
+       DEF and GDS are byte for byte those of A0 (specification 12.2).
+       The B0 top, whose round changes cells, keeps its ``[frozen]``
+       table and touched-share goal. The three rows are dropped.
+     - sign-off of kmb_slice_b0 and kmb_top_b0 as release runs, and
+       ``make eco-check``, run 026
+   * - B2
+     - The project row ``kmb_b0_uncertainty`` listed no miss: B0 is
+       repaired and signed off with 22.3 ps of setup uncertainty, which
+       covers the 21.4 ps that the requirement's 3% gives at 714.3 ps.
+     - low
+     - The row is dropped. Specification 3.1 and 12.2 keep the sentence
+       that B0 is signed off with the stricter 22.3 ps.
+     - sign-off of kmb_slice_b0 and kmb_top_b0, run 026

@@ -1020,11 +1020,22 @@ written. A round runs as follows:
 The routed netlist of each level is then proved equivalent to the frozen RTL,
 and the count of touched instances and the SLVT share of each level are
 checked against A0. Sign-off runs at 714.3 ps with
-``signoff/kmb_slice_b0.toml`` and ``signoff/kmb_top_b0.toml``, whose
-``[frozen]`` table starts from the A0 layout that the rounds began with. B0
-is signed off with 22.3 ps of setup uncertainty, the least that sign-off
-accepts for ``clk_core``, rather than the 21.4 ps that 3% of its period
-gives.
+``signoff/kmb_slice_b0.toml`` and ``signoff/kmb_top_b0.toml``. B0 is signed
+off with 22.3 ps of setup uncertainty, the least that sign-off accepts for
+``clk_core``, rather than the 21.4 ps that 3% of its period gives; 22.3 ps
+covers the requirement.
+
+The two levels differ in what their rounds change. The slice is built
+against 714.3 ps (section 12.1), and its round finds no end that misses
+there, so it changes nothing: the B0 slice is the A0 slice's routed layout,
+judged at 714.3 ps. There is no ECO at this level, and its configuration
+has no ``[frozen]`` table and no touched-share goal, since the frozen check
+compares a changed layout with its start and refuses a layout compared with
+itself. The round still runs and reports its slacks, and ``make eco-check``
+shows that the B0 slice's routed DEF and GDS are byte for byte those of A0.
+The top's round does change cells, and its configuration keeps the
+``[frozen]`` table, which starts from the A0 layout that the round began
+with, and the touched-share goal.
 
 12.3 Risk paths and the south window
 ------------------------------------

@@ -168,25 +168,19 @@ macro_mw.fakeram_256x64 = 1.13
 workload = "test=workload +period_ns=0.7143"
 
 # ----------------------------------------------------------------------
-# ECO on the routed A0 slice
+# B0 slice: the A0 slice's routed layout at 714.3 ps
 # ----------------------------------------------------------------------
 
-# The start is the copy of the routed A0 layout that the rounds began
-# from, kept in the B0 folder.
-[frozen]
-start = "build/kmb_slice_b0/a0_start.def"
-keep  = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+# There is no ECO at this level. The A0 slice is built against 714.3 ps
+# (specification 12.1), and the round (eco/kmb_slice_r1.tcl) still runs
+# and reports that no end misses there, so it changes nothing. The files
+# above are the A0 slice's routed DEF and GDS, and make eco-check shows
+# that they are equal byte for byte. The frozen check and the touched
+# share compare a changed layout with its start, so this configuration
+# has neither; the B0 top, whose round does change cells, keeps both.
 
 # The locked clk_core entry binds the period at 0.7407 ns at most, so
 # B0's own period is held here.
 [[goal]]
 figure = "period_ns"
 max    = 0.7143
-
-# A cell both resized and moved counts twice in this sum, so the share
-# is an upper bound. scripts/eco_check.py counts each touched instance
-# once, against A0's count.
-[[goal]]
-figure = "touched_share"
-value  = "(cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
-max    = 0.04
