@@ -173,8 +173,9 @@ doc-images: $(TOP_BUILD)/route_cells.png $(SLICE_BUILD)/route.png
 # first, since the top's levels check reads the slice's run, and A0 ahead
 # of B0, whose layouts are ECO rounds on A0's. A level that fails does not
 # stop the others, and the target fails at the end if one did. All four
-# are release runs; the release itself also records their figures with
-# SIGNOFF_ARGS="--release --record".
+# are release runs, which compare their figures with runs/signoff.csv.
+# The command writes that record only in a run of its own (--record,
+# without --release).
 SIGNOFF_ARGS ?= --release
 signoff_run   = signoff run signoff/$(1).toml -j 8 --out build/signoff/$(1) $(SIGNOFF_ARGS)
 
