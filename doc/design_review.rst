@@ -845,3 +845,70 @@ of them was a fault of the command or a miss of the design.
      - The row is dropped. Specification 3.1 and 12.2 keep the sentence
        that B0 is signed off with the stricter 22.3 ps.
      - sign-off of kmb_slice_b0 and kmb_top_b0, run 026
+
+10. Review of the depth-8 derivative
+====================================
+
+The plan of the depth-8 derivative (specification, section 15) was
+reviewed against the requirements and the released design's figures
+before its layouts were begun. The faults found are listed below. A row
+whose last column says open is covered by no run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 28 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The south window closes on the longer die. The trunk's longest
+       branch grows by about 176 um, so the clock pins of slices 0 and 7
+       arrive about 56 ps later at SS and 39 ps later at FF, and the
+       derates take about 10 ps more of a credit window whose worst
+       per-slice bound is 4.2 ps in the release. The credit budget then
+       fails at 65%.
+     - serious
+     - The window is derived for the longer trunk before the slice is
+       built (specification 15.4). The slice's south share is 165 ps,
+       10 ps under A0's, held by the slice's own constraints and sign-off
+       configuration. The derivative's flow and south port delays are at
+       740.7 ps, and the slice leaves are trimmed on sign-off's reading
+       of the port paths.
+     - open: the south-window table of the derivative at SS and FF, and
+       sign-off of kmb8_slice and kmb8_top
+   * - E2
+     - The derivative cannot be built without changing A0's inputs:
+       synthesis black-boxes the slice only for the top named kmb_top,
+       the scenes and the extraction name kmb_slice, the equivalence step
+       names the 256x64 Liberty, and the testbench instantiates kmb_top.
+       An edit rebuilds A0, and an equivalent netlist can place
+       differently (rebuilds of the release moved the south window by up
+       to 8.9 ps).
+     - serious
+     - The derivative has its own entry points: RTL generated from the
+       released files, flow folders, design files, constraints, bump
+       file, make targets and testbench top. A shared file takes the
+       derivative's values as parameters with A0's as defaults. A0 and
+       B0 are shown unchanged by their routed DEF and GDS, byte for byte
+       equal to their release, not by equivalence.
+     - open: the identity check of A0's and B0's routed layouts in CI
+   * - E3
+     - The released bump file covers a 1,496 x 246 um die. On the
+       derivative's die of about 1,897 x 315 um the east 400 um and the
+       north 69 um would have no bumps, and the top's IR drop fails its
+       2.5% share.
+     - minor
+     - The bumps are placed again over the derivative's own outline at
+       the released pitch.
+     - open: the ir check of kmb8_top
+   * - E4
+     - CI would about double to an hour with two more levels at full size
+       run one after another.
+     - minor
+     - The derivative runs through detailed routing beside A0, with A0
+       checked by the identity of its routed layouts, and CI stays well
+       within its time limit.
+     - open: CI's run time in the README
