@@ -81,27 +81,11 @@ set south_y    23.76
 set tier_pitch 144.72
 set north_y    [expr {$south_y + $tier_pitch}]
 
-# BANK_PLAN tiers: buffer 0 forms the north tier and buffer 1 the south
-# tier, with bank b of both in column b, west to east in the order of the
-# bank interleave. Bank 0 faces a channel at the west core edge, banks
-# 2k+1 and 2k+2 face each other across a channel, and the backs of the
-# other neighbours stand across a street. A channel, a bank, a street
-# and a bank repeat at 23 x 2.16 um, so that the M5 straps meet the
-# supply rails of every bank alike.
-proc tier_place {buffer bank} {
-    global core_edge channel macro_width south_y north_y
-    set x [expr {$core_edge + $channel + ($bank / 2) * 49.68}]
-    if {$bank % 2} {
-        set x [expr {$x + $macro_width + 5.44}]
-    }
-    if {$buffer == 0} {
-        return [list $x $north_y [expr {$bank % 2 ? "MY" : "R0"}]]
-    }
-    return [list $x $south_y [expr {$bank % 2 ? "R180" : "MX"}]]
-}
-
-# BANK_PLAN pairs: bank b of both buffers forms pair b across one pin
-# channel, where its buffer select sits, buffer 0 on the west. Pairs 0
+# Bank b of both buffers forms pair b across one pin channel, where its
+# buffer select sits, buffer 0 on the west, so only nine words cross to
+# the rotation. Two tiers with bank b of both buffers in one column made
+# 18 words cross into the middle band and overflowed global routing over
+# 9.7% of the die, against 2.8% here, at the same slack. Pairs 0
 # to 4 form the north tier and pairs 5 to 8 the south tier, in the order
 # of the bank interleave, at a pitch of 21 x 2.16 um with 1.12 um between
 # backs. The south tier stands 10 x 2.16 um east of the north one, about
@@ -124,21 +108,14 @@ proc pair_place {buffer bank} {
     return [list $x $y [lindex $orients $buffer]]
 }
 
-set bank_plan tiers
-if {[info exists ::env(BANK_PLAN)]} { set bank_plan $::env(BANK_PLAN) }
-if {$bank_plan ni {tiers pairs}} {
-    error "floorplan: BANK_PLAN $bank_plan is neither tiers nor pairs"
-}
-set place_bank [dict get {tiers tier_place pairs pair_place} $bank_plan]
-
 foreach entry $banks {
     lassign $entry buffer bank inst
-    lassign [$place_bank $buffer $bank] x y orient
+    lassign [pair_place $buffer $bank] x y orient
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
     puts [format "bank %d.%d  %-4s  x %7.3f  y %7.3f  %s" $buffer $bank $orient $x $y [$inst getName]]
 }
-puts [format "banks (%s): south band %.2f um, middle band %.2f um, north band %.2f um" $bank_plan \
+puts [format "banks: south band %.2f um, middle band %.2f um, north band %.2f um" \
     [expr {$south_y - $core_edge}] [expr {$tier_pitch - $macro_height}] \
     [expr {$die_height - $core_edge - $north_y - $macro_height}]]
 

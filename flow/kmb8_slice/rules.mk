@@ -13,9 +13,6 @@ SLICE8_LOGS   := $(SLICE8_BUILD)/logs
 SLICE8_FLOW_ENV := CORE_PERIOD_PS=740.7 CORE_UNCERTAINTY_PS=22.3
 SLICE8_ENV       = $(SLICE8_FLOW_ENV) BUILD_DIR=$(SLICE8_BUILD) SDC_FILE=constraints/kmb8_slice_func.sdc
 
-# Bank arrangement of the floorplan, tiers or pairs
-SLICE8_BANK_PLAN ?= tiers
-
 .PHONY: synth-slice-d8 floorplan-slice-d8 place-slice-d8 clean-slice-d8 FORCE
 
 # ----------------------------------------------------------------------
@@ -50,13 +47,13 @@ $(SLICE8_BUILD)/synth.v: $(SLICE8_STAMPS)/synth.sum
 
 SLICE8_FLOORPLAN := flow/common/platform.tcl flow/common/scan.tcl flow/kmb8_slice/floorplan.tcl \
     flow/kmb_slice/pins.tcl flow/kmb_slice/power.tcl
-$(eval $(call slice8_stamp,floorplan,$(SLICE8_BUILD)/synth.v $(SLICE8_FLOORPLAN) $(SLICE8_SDC),$(SLICE8_FLOW_ENV) BANK_PLAN=$(SLICE8_BANK_PLAN) $(PNR)))
+$(eval $(call slice8_stamp,floorplan,$(SLICE8_BUILD)/synth.v $(SLICE8_FLOORPLAN) $(SLICE8_SDC),$(SLICE8_FLOW_ENV) $(PNR)))
 
 floorplan-slice-d8: $(SLICE8_BUILD)/floorplan.odb $(SLICE8_BUILD)/floorplan.png
 
 $(SLICE8_BUILD)/floorplan.odb: $(SLICE8_STAMPS)/floorplan.sum
 	@mkdir -p $(SLICE8_LOGS)
-	$(SLICE8_ENV) NETLIST=$(SLICE8_BUILD)/synth.v BANK_PLAN=$(SLICE8_BANK_PLAN) $(PNR) flow/kmb8_slice/floorplan.tcl > $(SLICE8_LOGS)/floorplan.log 2>&1
+	$(SLICE8_ENV) NETLIST=$(SLICE8_BUILD)/synth.v $(PNR) flow/kmb8_slice/floorplan.tcl > $(SLICE8_LOGS)/floorplan.log 2>&1
 
 # ----------------------------------------------------------------------
 # Placement, scan stitch and repair
