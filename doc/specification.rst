@@ -1136,15 +1136,17 @@ as it is. The design would hold 8 x 52,997 cells in its slices and about
 The slice of section 7.1 does not carry over. Its 3 x 3 grid of bank pairs
 would stand three 84-um macros high, 252 um before any logic band, and the
 top's 6:1 outline would then ask for slices about 268 um wide at 39%
-utilization. The derivative's first floorplan is therefore two tiers of
-nine banks, buffer 0 in the north tier and buffer 1 in the south tier, with
-bank b of both buffers in one column and neighbouring banks of a tier
-facing one pin channel of about 11 um. The rotation, the window register
-and the buffer select lie in the band between the tiers, the scatter in the
-north band and the compactor, output queue and pair registers in the south
-band. The size is derived below. The released slice grew from 6,612 um2 of
-synthesized cells to about 8,800 um2 once placed, scanned, clocked and
-repaired, a factor of 1.33.
+utilization. The depth-8 slice therefore stands its nine bank pairs in two
+tiers, pairs 0 to 4 in the north tier and pairs 5 to 8 in the south tier,
+in the order of the bank interleave. As in section 7.1, pair b holds bank b
+of both buffers across one pin channel of 10.8 um, where the bank's buffer
+select sits, so only the nine selected words cross to the rotation. Both
+tiers turn their read-data pins towards the middle band, which holds the
+buffer select's fan-in, the rotation, the window, the occupancy and the
+search. The north band holds the scatter, and the south band the
+compactor, output queue and pair registers. The released slice grew from
+6,612 um2 of synthesized cells to about 8,800 um2 once placed, scanned,
+clocked and repaired, a factor of 1.33, and the size is derived below.
 
 ================================== ============================================= ============
 Item                               Derivation                                    Size
@@ -1152,41 +1154,62 @@ Item                               Derivation                                   
 Banks                              18 x 16.72 x 84                               25,281 um2
 Placed cells, estimated            7,880 x 1.33                                  10,500 um2
 Core at 58% utilization            (25,281 + 10,500) / 0.58                      61,700 um2
-Outline of the plan                523 x 0.432 by 129 x 2.16                     225.9 x 278.6 um
-Slice die                          225.9 x 278.6                                 62,950 um2
+Tier of five pairs                 5 x 45.36 pitch, 1.12 um between backs        225.7 um
+Width                              531 x 0.432                                   229.392 um
+Height                             127 x 2.16, for 61,700 um2 over the core      274.32 um
+                                   width of 227.232 um
+Core                               227.232 x 272.16                              61,844 um2
+Slice die                          229.392 x 274.32                              62,927 um2
 Locked goal                                                                      65,000 um2
+Pair pitch, north tier             21 x 2.16                                     45.36 um
+South tier offset                  10 x 2.16, centred under the north tier       21.6 um
+Tier pitch                         67 x 2.16                                     144.72 um
+South band                         compactor, output queue, pair registers       22.68 um
+Middle band                        144.72 - 84                                   60.72 um
+North band                         scatter, under the feed pins                  20.76 um
 ================================== ============================================= ============
 
+The first placement (run 027) gave 10,040 um2 of placed cells at 57.6%
+utilization of the core. The plan's two tiers of nine, with bank b of both
+buffers in one column, met timing as well in the same outline, but its
+buffer select takes words from both tiers, 60 to 134 um apart, so 18 words
+crossed into the middle band, and global routing found 9.7% of the die
+above what detailed routing can fill, against 2.8% for the pairs.
+
 The top keeps the margins and strips of section 7.2, which give the outline
-below for that slice.
+below for this slice.
 
 =========================== ============================================ ============
 Item                        Derivation                                   Size
 =========================== ============================================ ============
-Width                       12.096 + 8 x 225.936 + 7 x 10.368 + 5.184    1897.1 um
-Height                      6.48 + 278.64 + 30.24                        315.4 um
-Area                                                                     0.598 mm2
-Aspect                                                                   6.02
+Width                       12.096 + 8 x 229.392 + 7 x 10.368 + 5.184    1924.992 um
+Height                      6.48 + 274.32 + 30.24                        311.04 um
+Area                                                                     0.599 mm2
+Aspect                                                                   6.19
 Locked goal                                                              0.62 mm2
 =========================== ============================================ ============
 
+The slice's pins keep the released pitches and are centred on its edges,
+so pair pin j lies at x = 34.428 + 0.528 j um from the slice's west edge,
+where the released slice has 7.644 um.
+
 The query read moves the words of nine banks of the queried buffer, spread
-over about 200 um, into the rotation. The buffer select picks them from
-2,304 read bits (18 x 128), against 1,152 at depth 4, and in the two-tier
-floorplan the two banks of one select stand 84 um apart in height. This is
-the path that the requirements name as the block's risk, so the first
-placement reports its wire length and its slack at SS before the outline
-is fixed, and a floorplan that pairs bank b of both buffers across one
-channel, as section 7.1 does, is the alternative if it binds.
+over about 200 um, into the rotation. This is the path that the
+requirements name as the block's risk. At the first placement it keeps
++61.5 ps of setup at SS (740.7 ps, 22.3 ps of uncertainty, ideal clocks),
+with up to 279 um of placed wire on one path (mean 169 um) and read-data
+nets of up to 161 um half-perimeter (mean 23 um), from the pairs at the
+west end of the north tier. The compaction binds first, at +35.5 ps.
 
 15.4 South window
 -----------------
 
-The top's die is about 400 um longer, so the trunk's longest branch, from
+The top's die is about 430 um longer, so the trunk's longest branch, from
 the clock pin at the north centre to the taps of slices 0 and 7, grows from
-about 648 to about 824 um. At the released trunk's 32 ps per 100-um stage
+about 648 to about 836 um, by 3.5 times the growth of the slice pitch
+(239.760 against 186.192 um). At the released trunk's 32 ps per 100-um stage
 at SS, and 22 ps at FF, the slice clock pins and the top's port registers
-arrive about 56 ps later at SS and 39 ps later at FF. The credit inputs'
+arrive about 60 ps later at SS and 41 ps later at FF. The credit inputs'
 port delays get no common-path credit, so the 5% derates of both clock
 branches grow with them. The window is therefore derived for the longer
 trunk before the slice is built, from the release's measured credit window
@@ -1197,9 +1220,9 @@ Term of the credit window W         SS (setup)         FF (hold)          Deriva
 =================================== ================== ================== ====================
 Release, per slice, at 714.3 ps                                           14.1 to 19.7 ps
 Period 740.7 ps, 35% window         +9.2 ps            --                 +9.2 ps
-Derates on 56 and 39 ps more of     -5.6 ps            -3.9 ps            -9.5 ps
+Derates on 60 and 41 ps more of     -6.0 ps            -4.1 ps            -10.1 ps
 both clock branches
-Derivative, estimate                                                      13.8 to 19.4 ps
+Derivative, estimate                                                      13.2 to 18.8 ps
 =================================== ================== ================== ====================
 
 The release's top closed its window against one slice layout, whose pair
@@ -1221,7 +1244,7 @@ Top share                       52.7 ps              71.9 ps
 =============================== ==================== ====================
 
 The top's share grows by 19.2 ps, and the longer trunk's derates take about
-5.6 ps of it at SS. The slice clock leaves are trimmed on sign-off's
+6.0 ps of it at SS. The slice clock leaves are trimmed on sign-off's
 reading of the port paths (design review, T14), and the trunk's and the
 slices' insertion are reported at both corners.
 
