@@ -53,7 +53,7 @@ and the shared write-data registers drive banks in both tiers.
 3. Decision
 ===========
 
-The facing pairs are kept (commit of this record), and the outline with
+The facing pairs are kept (commit f845c46), and the outline with
 them: 62,927 um2 of die against the goal of 65,000 um2, and a top of
 1924.992 x 311.04 um (6.19:1, 0.599 mm2). The query read has +61.5 ps at
 placement, with the clock lead of section 15.5 still to come, so no RTL
