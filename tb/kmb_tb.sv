@@ -4,6 +4,15 @@
 
 `timescale 1ns/1ps
 
+// A derivative's bench defines its own design and cases folder before it
+// includes this file.
+`ifndef KMB_DUT
+`define KMB_DUT kmb_top
+`endif
+`ifndef KMB_CASES
+`define KMB_CASES "tests/cases/"
+`endif
+
 module kmb_tb;
 
   localparam int SLICES       = 8;
@@ -85,7 +94,7 @@ module kmb_tb;
   logic [67:0]  scan_in;
   wire  [67:0]  scan_out;
 
-  kmb_top dut (
+  `KMB_DUT dut (
     .clk_core      (clk_core),
     .clk_fe        (clk_fe),
     .rst_core_n    (rst_core_n),
@@ -327,7 +336,7 @@ module kmb_tb;
     bits = '{0, 1, 2, 3, 7};
     for (int i = 0; i < MEMORY_WORDS; i++)
       mem[i] = '0;
-    path = {"tests/cases/", test_name, ".hex"};
+    path = {`KMB_CASES, test_name, ".hex"};
     $readmemh(path, mem);
     directory  = mem[0];
     fe_base    = directory[15:0];

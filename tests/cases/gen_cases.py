@@ -327,6 +327,24 @@ def sparse_grid(rng, size_x, size_y, density, limit=8, depth=None):
     return sparse_prune(occupied, limit, depth)
 
 
+def tall_columns(rng, occupied, rows, size, count):
+    """Columns of five slots up to the depth, with no neighbour column occupied."""
+    columns = {(x, y) for (x, y, z) in occupied}
+    for height in range(5, DEPTH + 1):
+        placed = 0
+        while placed < count:
+            x = rng.randrange(1, size - 1)
+            y = rng.randrange(1, size - 1)
+            if any((x + dx, y + dy) in columns for dx in (-1, 0, 1) for dy in (-1, 0, 1)):
+                continue
+            z0 = rng.randrange(DEPTH - height + 1)
+            for z in range(z0, z0 + height):
+                occupied.add((x, y, z))
+                rows[(x, y, z)] = rng.randrange(0x8000)
+            columns.add((x, y))
+            placed += 1
+
+
 def window(occupied, origin_x, origin_y, rows):
     voxels = []
     for (x, y, z) in sorted(occupied):
@@ -394,6 +412,7 @@ def run_workload():
     size = 46 * tiles_x
     occupied = sparse_grid(rng, size, size, 0.2)
     rows = random_rows(rng, occupied)
+    tall_columns(rng, occupied, rows, size, 6)
     run.credit(0xFF, AT_ONCE)
     for j in range(tiles_y):
         for i in range(tiles_x):
@@ -436,6 +455,20 @@ def run_dense():
         kept = run.model.tiles[number].map
         assert kept.max_active() == 27
         assert any(None not in column for column in kept.columns.values())
+
+    # columns of five slots up to the depth, at the bottom, middle and top
+    for height in range(5, DEPTH + 1):
+        origin = (600 + 48 * height, 700)
+        header = run.header(origin=origin)
+        run.config(header)
+        voxels = block(rng, origin, 4, 4, 4, 4, depth=height)
+        voxels += block(rng, origin, 20, 30, 3, 3, depth=height, z0=(DEPTH - height) // 2)
+        voxels += block(rng, origin, 40, 40, 4, 4, depth=height, z0=DEPTH - height)
+        number = run.tile(sorted(voxels))
+        kept = run.model.tiles[number].map
+        assert kept.max_active() == 27
+        heights = {sum(slot is not None for slot in column) for column in kept.columns.values()}
+        assert heights == {height}
     run.drain()
     return run
 
@@ -664,12 +697,12 @@ def run_voxels():
 
     # both flags, and a tile whose every voxel is dropped
     origin = (500, 200)
-    header = run.header(extent=(4095, 4095, 5), origin=origin)
+    header = run.header(extent=(4095, 4095, DEPTH + 1), origin=origin)
     run.config(header)
-    voxels = [(510, 210, 2, 31), (511, 210, 2, 32), (510, 210, 3, 7780), (511, 211, 7, 7781),
-              (511, 212, 4, 7782)]
+    voxels = [(510, 210, 2, 31), (511, 210, 2, 32), (510, 210, 3, 7780),
+              (511, 211, DEPTH + 3, 7781), (511, 212, DEPTH, 7782)]
     run.tile(voxels)
-    voxels = [(600, 300, 1, 40), (530, 210, 5, 41)]
+    voxels = [(600, 300, 1, 40), (530, 210, DEPTH + 1, 41)]
     run.tile(voxels)
 
     # extent_z above the column depth, and slots that alias a kept one in their low bits
@@ -681,6 +714,17 @@ def run_voxels():
     voxels += [(605, 207, 1, 63), (605, 207, DEPTH, 64), (605, 207, 8, 65), (605, 207, 13, 66),
                (605, 207, 15, 67)]
     run.tile(voxels)
+
+    # The slot above a full column is the tile's only error. Depth 4 leaves
+    # this tile out to keep its released files as they are.
+    if DEPTH > 4:
+        origin = (650, 250)
+        header = run.header(extent=(4095, 4095, 15), origin=origin)
+        run.config(header)
+        voxels = [(655, 255, z, 70 + z) for z in range(DEPTH + 1)]
+        voxels += [(656, 255, 0, 80), (656, 256, DEPTH, 81), (657, 256, 0, 82)]
+        number = run.tile(voxels)
+        assert run.model.tiles[number].map.errors == 1 << km.TILE_RANGE
 
     # random mixtures, with slots up to twice the depth and extents inside the tile
     for index in range(10):
