@@ -144,6 +144,11 @@ clean-slice:
 
 include flow/kmb8_slice/rules.mk
 
+# The depth-8 slice and top are generated from the released ones
+.PHONY: rtl-d8
+rtl-d8:
+	python3 scripts/derive_rtl.py
+
 # ----------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------
