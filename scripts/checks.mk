@@ -78,14 +78,18 @@ xprop:
 # against the bench's own writes and reads. A run passes only with the
 # bench's PASS line. BANK_ACCESS_BAD=1 runs it on a copy of the RTL with
 # the enables held high, BANK_ACCESS_BAD=reset on one whose enables lost
-# their reset term, and the bench must fail on each.
+# their reset term, and the bench must fail on each. BANK_ACCESS_DEPTH=8
+# runs it on the depth-8 banks (make bank-access-d8).
 BANK_ACCESS_BUILD ?= build/bank_access
 BANK_ACCESS_BAD   ?=
+BANK_ACCESS_DEPTH ?= 4
+BANK_ACCESS_MACRO  = $(if $(filter 8,$(BANK_ACCESS_DEPTH)),fakeram_256x128,fakeram_256x64)
+BANK_ACCESS_DEFINES = $(if $(filter 8,$(BANK_ACCESS_DEPTH)),-D KMB_DEPTH=8 -D KMB_BANK_BRANCH=g_wide)
 BANK_ACCESS_PATCH  = tests/cases/$(if $(filter reset,$(BANK_ACCESS_BAD)),bank_enable_no_reset,bank_enable_stuck).patch
 BANK_ACCESS_RTL    = rtl/kmb_tile_buffer.v rtl/kmb_bank_ram.v rtl/kmb_clock_gate.v
 BANK_ACCESS_RUN    = $(if $(BANK_ACCESS_BAD),bad_$(BANK_ACCESS_BAD),good)
 BANK_ACCESS_FILES  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-    models/fakeram_256x64.v $(addprefix $(if $(BANK_ACCESS_BAD),$(BANK_ACCESS_BUILD)/),$(BANK_ACCESS_RTL)) \
+    models/$(BANK_ACCESS_MACRO).v $(addprefix $(if $(BANK_ACCESS_BAD),$(BANK_ACCESS_BUILD)/),$(BANK_ACCESS_RTL)) \
     tests/tile_buffer_access_tb.sv
 
 bank-access:
@@ -95,7 +99,11 @@ bank-access:
 	    cp $(BANK_ACCESS_RTL) $(BANK_ACCESS_BUILD)/rtl/ && \
 	    patch -p1 --batch --forward -d $(BANK_ACCESS_BUILD) -i $(CURDIR)/$(BANK_ACCESS_PATCH) || exit 1; \
 	fi
-	@$(RTL_SIM) $(BANK_ACCESS_FILES) --top tile_buffer_access_tb > $(BANK_ACCESS_BUILD)/$(BANK_ACCESS_RUN).log 2>&1; \
+	@$(RTL_SIM) $(BANK_ACCESS_DEFINES) $(BANK_ACCESS_FILES) --top tile_buffer_access_tb > $(BANK_ACCESS_BUILD)/$(BANK_ACCESS_RUN).log 2>&1; \
 	    status=$$?; grep -E "ENABLE|TILE BUFFER ACCESS" $(BANK_ACCESS_BUILD)/$(BANK_ACCESS_RUN).log; \
 	    grep -qx "TILE BUFFER ACCESS PASS" $(BANK_ACCESS_BUILD)/$(BANK_ACCESS_RUN).log || status=1; \
 	    echo "bank-access $(BANK_ACCESS_RUN) RTL: exit $$status"; exit $$status
+
+.PHONY: bank-access-d8
+bank-access-d8:
+	@$(MAKE) --no-print-directory bank-access BANK_ACCESS_DEPTH=8 BANK_ACCESS_BUILD=build/bank_access_d8

@@ -4,9 +4,18 @@
 
 `timescale 1ns/1ps
 
+// The depth-8 run sets the depth and the bank wrapper's branch of the
+// wider macro.
+`ifndef KMB_DEPTH
+`define KMB_DEPTH 4
+`endif
+`ifndef KMB_BANK_BRANCH
+`define KMB_BANK_BRANCH g_narrow
+`endif
+
 module tile_buffer_access_tb;
 
-    localparam int  COLUMN_DEPTH = 4;
+    localparam int  COLUMN_DEPTH = `KMB_DEPTH;
     localparam int  BANKS        = 9;
     localparam int  MACROS       = 2 * BANKS;
     localparam real PERIOD       = 1.0;
@@ -103,8 +112,8 @@ module tile_buffer_access_tb;
 
     for (genvar b = 0; b < 2; b++) begin : g_buffer
         for (genvar k = 0; k < BANKS; k++) begin : g_bank
-            assign chip_enable[9*b+k] = u_dut.g_buffer[b].g_bank[k].u_bank.g_narrow.u_macro.ce_in;
-            assign macro_clock[9*b+k] = u_dut.g_buffer[b].g_bank[k].u_bank.g_narrow.u_macro.clk;
+            assign chip_enable[9*b+k] = u_dut.g_buffer[b].g_bank[k].u_bank.`KMB_BANK_BRANCH.u_macro.ce_in;
+            assign macro_clock[9*b+k] = u_dut.g_buffer[b].g_bank[k].u_bank.`KMB_BANK_BRANCH.u_macro.clk;
 
             // The gated edge ends the enabled cycle, so it is checked
             // against the expectation before this edge updates it.
