@@ -25,8 +25,10 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 
-# The slice view is read once the slice has been laid out.
-if {$level eq "kmb_top" && [info exists ::env(SLICE_LIB)] && [file exists $::env(SLICE_LIB)]} {
+# A top holds its hardened slice as a black box, and reads the slice
+# view once the slice has been laid out.
+set slice_of_top [dict create kmb_top kmb_slice kmb8_top kmb8_slice]
+if {[dict exists $slice_of_top $level] && [info exists ::env(SLICE_LIB)] && [file exists $::env(SLICE_LIB)]} {
     read_liberty $::env(SLICE_LIB)
 }
 
@@ -45,8 +47,8 @@ set_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF*}
 # Design
 # ----------------------------------------------------------------------
 
-if {$level eq "kmb_top"} {
-    read_rtl -top kmb_top -blackbox kmb_slice -ignore_assertions $rtl_files
+if {[dict exists $slice_of_top $level]} {
+    read_rtl -top $level -blackbox [dict get $slice_of_top $level] -ignore_assertions $rtl_files
     set_reset_inputs {rst_core_n rst_fe_n}
 } else {
     read_rtl -top $level -ignore_assertions $rtl_files
