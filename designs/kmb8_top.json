@@ -47,7 +47,7 @@
   "model": "model/kmb_model.py",
   "macros": ["kmb8_slice", "fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": []},
+  "flow": {"config": "Makefile", "sdc": ["constraints/kmb8_top_func.sdc"]},
   "goal": {"figure": "bench_sites_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
