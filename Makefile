@@ -165,6 +165,10 @@ include scripts/timing.mk
 
 signoff/kmb_top_bumps.toml: scripts/bump_sources.py
 	python3 scripts/bump_sources.py --width 1496.448 --height 246.24 $@
+
+# The depth-8 top's own outline, at the same pitch
+signoff/kmb8_top_bumps.toml: scripts/bump_sources.py
+	python3 scripts/bump_sources.py --width 1924.992 --height 311.04 $@
 include flow/views.mk
 include eco/eco.mk
 

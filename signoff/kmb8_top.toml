@@ -2,7 +2,7 @@
 # kmb8_top.toml  Sign-off configuration of the depth-8 top level
 # ----------------------------------------------------------------------
 
-include = "signoff/kmb8_top.limits.toml"
+include = ["signoff/kmb8_top.limits.toml", "signoff/kmb8_top_bumps.toml"]
 design  = "designs/kmb8_top.json"
 patience = 3
 
