@@ -2,11 +2,16 @@
 # scenes.tcl  Slice modes at the slow and fast corners
 # ----------------------------------------------------------------------
 
+# A derivative slice names the stem of its mode constraints in SLICE_SDC
+# (STEM_func.sdc and STEM_shift.sdc).
+set ::slice_sdc constraints/kmb_slice
+if {[info exists ::env(SLICE_SDC)]} { set ::slice_sdc $::env(SLICE_SDC) }
+
 # Behind the clock tree the slice is repaired in both modes at both
 # corners. Hold at the fast corner and on the scan paths of shift mode
 # is then mended where sign-off times it.
 proc read_slice_scenes {} {
-    global platform
+    global platform slice_sdc
     set slow_libraries [lmap library [get_libs *] { get_name $library }]
 
     foreach vt {RVT LVT SLVT} {
@@ -21,8 +26,8 @@ proc read_slice_scenes {} {
         if {$name ni $slow_libraries || [string match fakeram_* $name]} { lappend fast_libraries $name }
     }
 
-    read_sdc -mode func  constraints/kmb_slice_func.sdc
-    read_sdc -mode shift constraints/kmb_slice_shift.sdc
+    read_sdc -mode func  ${slice_sdc}_func.sdc
+    read_sdc -mode shift ${slice_sdc}_shift.sdc
     define_scene func_slow  -mode func  -liberty $slow_libraries
     define_scene shift_slow -mode shift -liberty $slow_libraries
     define_scene func_fast  -mode func  -liberty $fast_libraries
@@ -33,8 +38,9 @@ proc read_slice_scenes {} {
 # Once the tree is built the port budgets refer to the mean clock
 # arrival, so both modes are read again.
 proc read_slice_modes_again {} {
-    read_sdc -mode func  constraints/kmb_slice_func.sdc
-    read_sdc -mode shift constraints/kmb_slice_shift.sdc
+    global slice_sdc
+    read_sdc -mode func  ${slice_sdc}_func.sdc
+    read_sdc -mode shift ${slice_sdc}_shift.sdc
     propagate_slice_clocks
 }
 

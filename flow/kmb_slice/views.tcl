@@ -14,11 +14,15 @@ set previous_step route
 set ::clock_tree_built 1
 source flow/common/open.tcl
 
+# A derivative slice names its views in SLICE_VIEW.
+set view_name kmb_slice
+if {[info exists ::env(SLICE_VIEW)]} { set view_name $::env(SLICE_VIEW) }
+
 source flow/common/parasitics.tcl
 set view_dir $build_dir/views
 file mkdir $view_dir
-read_spef [extract_as_signoff $view_dir/work/kmb_slice_$lib_corner.spef]
-write_timing_model -library_name kmb_slice_$lib_corner $view_dir/kmb_slice_$lib_corner.lib
+read_spef [extract_as_signoff $view_dir/work/${view_name}_$lib_corner.spef]
+write_timing_model -library_name ${view_name}_$lib_corner $view_dir/${view_name}_$lib_corner.lib
 # Mean clock arrival at the registers, against which the top balances
 # its own registers
 set sum 0.0
@@ -26,11 +30,11 @@ set register_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_na
 foreach pin $register_pins {
     set sum [expr {$sum + [get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]}]
 }
-set handle [open $view_dir/kmb_slice_${lib_corner}_insertion.tcl w]
+set handle [open $view_dir/${view_name}_${lib_corner}_insertion.tcl w]
 puts $handle [format "set slice_insertion(%s) %.1f" $lib_corner [expr {$sum / 2 / [llength $register_pins]}]]
 close $handle
 
 if {$lib_corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/kmb_slice.lef
-    write_verilog $view_dir/kmb_slice.v
+    write_abstract_lef -bloat_occupied_layers $view_dir/$view_name.lef
+    write_verilog $view_dir/$view_name.v
 }
