@@ -5,7 +5,18 @@
 set previous_step $::env(STEP)
 set ::clock_tree_built [expr {$previous_step in {clock route}}]
 source flow/common/open.tcl
-estimate_parasitics -placement
+
+# The routed step is timed on sign-off's extraction, which is written
+# under the netlist's port net names, and its port budgets are read again
+# on those wires.
+if {[info exists ::env(SPEF_FILE)]} {
+    source scripts/port_nets.tcl
+    read_spef $::env(SPEF_FILE)
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+} else {
+    estimate_parasitics -placement
+}
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -75,10 +86,12 @@ report_tns -digits 1
 puts "failing endpoints [sta::endpoint_violation_count max]"
 report_design_area
 
-# Standard cells apart from taps and end caps, which the floorplan fixes
+# Standard cells apart from taps and end caps, which the floorplan fixes,
+# and the fillers and decaps of the routed step
 set cell_area 0.0
 set tap_area  0.0
 set bank_area 0.0
+set fill_area 0.0
 set cell_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -87,6 +100,8 @@ foreach inst [$block getInsts] {
         set bank_area [expr {$bank_area + $area}]
     } elseif {[string match TAPCELL* [$master getName]]} {
         set tap_area [expr {$tap_area + $area}]
+    } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+        set fill_area [expr {$fill_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
         incr cell_count
@@ -94,8 +109,8 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-puts [format "cells %d, %.0f um2; taps %.0f um2; banks %.0f um2; core %.0f um2; utilization %.1f%%" \
-    $cell_count $cell_area $tap_area $bank_area $core_area \
+puts [format "cells %d, %.0f um2; taps %.0f um2; banks %.0f um2; fill %.0f um2; core %.0f um2; utilization %.1f%%" \
+    $cell_count $cell_area $tap_area $bank_area $fill_area $core_area \
     [expr {100.0 * ($cell_area + $tap_area + $bank_area) / $core_area}]]
 
 # ----------------------------------------------------------------------
