@@ -1244,7 +1244,13 @@ Top share                       52.7 ps              71.9 ps
 =============================== ==================== ====================
 
 The top's share grows by 19.2 ps, and the longer trunk's derates take about
-6.0 ps of it at SS. The slice clock leaves are trimmed on sign-off's
+6.0 ps of it at SS. The first routed depth-8 slice (run 028) has a mean
+register insertion of 307.4 ps at SS and 207.5 ps at FF, against 236.1
+and 160.5 ps in the released slice. The top balances its port registers
+against the slice registers, so that insertion lengthens both clock
+branches of the credit inputs as well, and its derates take about 11.8 ps
+more of W, which leaves an estimate of 1.4 to 7.0 ps. The slice's
+insertion must therefore come down before the top is built. The slice clock leaves are trimmed on sign-off's
 reading of the port paths (design review, T14), and the trunk's and the
 slices' insertion are reported at both corners.
 
