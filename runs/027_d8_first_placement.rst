@@ -16,7 +16,7 @@ same outline of 229.392 x 274.32 um: the plan's two tiers of nine, with
 bank b of both buffers in one column, and nine facing pairs in tiers of
 five and four, with bank b of both buffers across one pin channel as in
 the released slice. The RTL is the released RTL at depth 8 (commit
-59fde4a), the flow that of commit 3e554cc (``make place-slice-d8``), at
+e97bec8), the flow that of commit f8c0e57 (``make place-slice-d8``), at
 740.7 ps with 22.3 ps of setup uncertainty and ideal clocks.
 
 2. Results
@@ -53,7 +53,7 @@ and the shared write-data registers drive banks in both tiers.
 3. Decision
 ===========
 
-The facing pairs are kept (commit f845c46), and the outline with
+The facing pairs are kept (commit 6f2ba4c), and the outline with
 them: 62,927 um2 of die against the goal of 65,000 um2, and a top of
 1924.992 x 311.04 um (6.19:1, 0.599 mm2). The query read has +61.5 ps at
 placement, with the clock lead of section 15.5 still to come, so no RTL

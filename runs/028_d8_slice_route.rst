@@ -12,7 +12,7 @@ Run 028: depth-8 slice to routing, views and GDS
 The depth-8 slice of run 027 (facing bank pairs, 229.392 x 274.32 um)
 was taken through the clock tree, routing, its views at SS, TT and FF
 (each in a session of its own) and the GDS, with ``make gds-slice-d8
-views-slice-d8`` at commit 253924c, at 740.7 ps with 22.3 ps of setup
+views-slice-d8`` at commit 8e40451, at 740.7 ps with 22.3 ps of setup
 uncertainty. The sign-off command was not run on it.
 
 2. Results
