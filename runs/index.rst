@@ -42,14 +42,15 @@ Run     Commit   Level  Stage reached     WNS 714.3    WNS 740.7    TNS   Hold  
 025a    3ab0d15  both   sign-off slack    --           +1.1 ps      0     +9.7 ps   0         --     flow at 22.3 ps, wide trunk
 025b    3ab0d15  both   sign-off slack    --           -1.8 ps      --    +6.4 ps   0         --     as 025a, slice pair outputs 10 ps in
 025c    3ab0d15  both   sign-off slack    --           -8.9 ps      --    +8.9 ps   0         --     as 025b, and slice credit 10 ps in
+**026** 7420735  both   sign-off, clean   +7.3 ps      +7.5 ps      0     +6.5 ps   0         0      A0 and B0 PASS, release runs
 ======= ======== ====== ================= ============ ============ ===== ========= ========= ====== ===============
 
 Run 001 gives the slice at depth 4 and synthesis' own slack estimate. From
 run 007 on, the A0 slack and hold are the sign-off command's, at the slow
 corner and at the worst corner, and the 714.3-ps slack is the flow's own
-report on the same layout. Runs 015 to 017, 020, 022, 024 and 025 give the sign-off figures of a clean build, with the
+report on the same layout. Runs 015 to 017, 020, 022 and 024 to 026 give the sign-off figures of a clean build, with the
 top's worst hold: in run 015 the slice's setup (the top's is -11.8 ps at
-SS), in runs 016, 017, 020, 022, 024 and 025 the top's setup at both periods (the slice's is +24.4 ps); runs 018 and 021 and builds 025a to 025c give the sign-off slack of their last layout alone, and run 023 the worst setup and hold of its two probes, each from a different layout. Runs 013 and 014 give the top's worst setup at
+SS), in runs 016, 017, 020, 022 and 024 to 026 the top's setup at both periods (the slice's is +24.4 ps); runs 018 and 021 and builds 025a to 025c give the sign-off slack of their last layout alone, and run 023 the worst setup and hold of its two probes, each from a different layout. Runs 013 and 014 give the top's worst setup at
 SS and hold at FF from the flow's own routed report at 740.7 ps. Run 002
 used the flow scripts of the working tree before commit cf60355 with the
 plan's depth-8 outline, and run 004 a stand-in abstract and timing view of

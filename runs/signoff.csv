@@ -54,9 +54,9 @@ kmb_top_b0,exceptions,18
 kmb_top_b0,hold_slack_ns,0.006625
 kmb_top_b0,max_delays_ns,3.2143
 kmb_top_b0,period_ns,0.7143
-kmb_top_b0,power_mw,317.641
+kmb_top_b0,power_mw,317.984
 kmb_top_b0,setup_slack_ns,0.007317
-kmb_top_b0,synth_cells,11248
+kmb_top_b0,synth_cells,11247
 kmb_top_b0,timed_endpoints,31889
 kmb_top_b0,touched_share,0.00219169
 kmb_top_b0,wire_length_um,643610
