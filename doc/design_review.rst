@@ -903,7 +903,8 @@ whose last column says open is covered by no run yet.
      - minor
      - The bumps are placed again over the derivative's own outline at
        the released pitch.
-     - open: the ir check of kmb8_top
+     - open: the ir check of kmb8_top; the feed points of its own outline
+       are in ``signoff/kmb8_top_bumps.toml``
    * - E4
      - CI would about double to an hour with two more levels at full size
        run one after another.
@@ -911,4 +912,5 @@ whose last column says open is covered by no run yet.
      - The derivative runs through detailed routing beside A0, with A0
        checked by the identity of its routed layouts, and CI stays well
        within its time limit.
-     - open: CI's run time in the README
+     - open: CI with the derivative's function checks took 38 minutes
+       on commit 8fb2a0a (README), before its flow was added
