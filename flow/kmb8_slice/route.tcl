@@ -34,6 +34,28 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_slice_hold
 
+# The credit input's setup at SS and its hold at FF draw on one window,
+# and hold repair leaves the credit short of its margin where padding
+# would take setup slack on the global routes, which read that setup
+# about 7 ps below the routed wires. The window is wide with the bank
+# clocks off the tree, so an SLVT buffer goes in front of the credit
+# cone while its hold is under 5 ps and its setup over 15 ps here.
+proc credit_slack {delay scenes} {
+    set paths [find_timing_paths -from [get_ports pair_credit] -scenes $scenes -path_delay $delay \
+        -group_path_count 1 -sort_by_slack]
+    get_property [lindex $paths 0] slack
+}
+set credit_buffers 0
+while {$credit_buffers < 2 && [credit_slack min {func_fast shift_fast}] < 5.0 \
+        && [credit_slack max {func_slow shift_slow}] > 15.0} {
+    set_dont_touch [insert_buffer -net pair_credit -buffer_cell BUFx2_ASAP7_75t_SL \
+        -buffer_name credit_hold -net_name credit_hold]
+    incr credit_buffers
+    estimate_parasitics -global_routing
+}
+puts [format "credit input: %d buffers added, setup %.1f ps, hold %.1f ps" $credit_buffers \
+    [credit_slack max {func_slow shift_slow}] [credit_slack min {func_fast shift_fast}]]
+
 # Rebuffering and hold repair leave heavy nets behind them, the scan
 # enable among them, so slews are repaired again on every net.
 repair_constant_nets -slew_margin 10
@@ -69,11 +91,12 @@ detailed_route -output_drc $build_dir/reports/route.drc.rpt
 # Bank clock lead
 # ----------------------------------------------------------------------
 
-# Over this slice's two tiers the tree spreads the bank leads over about
-# 22 ps at SS, more than the window of 40 to 60 ps leaves. On the wires
-# as sign-off extracts them, each bank's own clock gate therefore takes
-# the threshold voltage, at its size, that brings its lead nearest the
-# aim. The R, L and SL cells share their layout, so the routes stand.
+# The clock stage sets the bank leads on placement estimates, and the
+# long wires of the bank clocks read up to 15 ps more lead once routed.
+# On the wires as sign-off extracts them, each bank's own clock gate
+# therefore takes the threshold voltage, at its size, that brings its
+# lead nearest the aim. The R, L and SL cells share their layout, so the
+# routes stand.
 source flow/common/parasitics.tcl
 read_spef [extract_as_signoff $build_dir/reports/work/route_lead.spef]
 

@@ -76,11 +76,12 @@ $(SLICE8_BUILD)/place.odb: $(SLICE8_STAMPS)/place.sum
 # Clock tree and repair
 # ----------------------------------------------------------------------
 
-# The released slice's clock script serves unchanged, with the bank lead
-# of 54 ps, since the 256x128 bank has the 256x64 bank's clock-to-output,
-# setup and hold. SLICE_SDC points its scenes at this slice's modes.
+# The slice's own clock script keeps the released bank lead of 54 ps,
+# since the 256x128 bank has the 256x64 bank's clock-to-output, setup
+# and hold, but feeds the bank clock gates from the tree after it is built.
+# SLICE_SDC points its scenes at this slice's modes.
 SLICE8_CLOCK := flow/common/platform.tcl flow/common/open.tcl flow/common/scenes.tcl $(FLOW_HOOKS) \
-    flow/kmb_slice/clock.tcl
+    flow/kmb8_slice/clock.tcl
 $(eval $(call slice8_stamp,clock,$(SLICE8_BUILD)/place.odb $(SLICE8_CLOCK) $(SLICE8_SDC),$(SLICE8_FLOW_ENV) $(PNR)))
 
 clock-slice-d8: $(SLICE8_BUILD)/clock.odb $(SLICE8_BUILD)/reports/clock.timing.txt \
@@ -88,13 +89,14 @@ clock-slice-d8: $(SLICE8_BUILD)/clock.odb $(SLICE8_BUILD)/reports/clock.timing.t
 
 $(SLICE8_BUILD)/clock.odb: $(SLICE8_STAMPS)/clock.sum
 	@mkdir -p $(SLICE8_LOGS)
-	$(SLICE8_ENV) $(PNR) flow/kmb_slice/clock.tcl > $(SLICE8_LOGS)/clock.log 2>&1
+	$(SLICE8_ENV) $(PNR) flow/kmb8_slice/clock.tcl > $(SLICE8_LOGS)/clock.log 2>&1
 
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 
-# As the released slice's routing, with 5 ps of setup margin, a check of
+# As the released slice's routing, with 5 ps of setup margin, a hold
+# buffer in front of the credit cone where its window allows, a check of
 # overflow and slack between global and detailed routing, and the bank
 # clock gates trimmed by threshold voltage on sign-off's extraction
 SLICE8_ROUTE := flow/common/platform.tcl flow/common/open.tcl flow/common/scenes.tcl $(FLOW_HOOKS) \
