@@ -1249,8 +1249,10 @@ register insertion of 307.4 ps at SS and 207.5 ps at FF, against 236.1
 and 160.5 ps in the released slice. The top balances its port registers
 against the slice registers, so that insertion lengthens both clock
 branches of the credit inputs as well, and its derates take about 11.8 ps
-more of W, which leaves an estimate of 1.4 to 7.0 ps. The slice's
-insertion must therefore come down before the top is built. The slice clock leaves are trimmed on sign-off's
+more of W, which leaves an estimate of 1.4 to 7.0 ps. The bank clock
+gates therefore leave the register tree, which no longer carries their
+lead (run 029), and the insertion fell to 263.0 ps at SS and 179.3 ps at
+FF, for an estimated W of 8.6 to 14.2 ps. The slice clock leaves are trimmed on sign-off's
 reading of the port paths (design review, T14), and the trunk's and the
 slices' insertion are reported at both corners.
 

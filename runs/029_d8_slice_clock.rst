@@ -2,9 +2,9 @@
 .. 029_d8_slice_clock.rst  Depth-8 slice, bank lead off the register tree
 .. ----------------------------------------------------------------------
 
-=====================================================
+=======================================================
 Run 029: depth-8 slice, bank lead off the register tree
-=====================================================
+=======================================================
 
 1. Cause
 ========
@@ -32,8 +32,7 @@ the hold buffers.
 3. Results
 ==========
 
-The routed figures (commit of this record's parent, ``make gds-slice-d8
-views-slice-d8``) are listed below, on sign-off's parasitics.
+The routed figures (commit aa98ec4, ``make gds-slice-d8 views-slice-d8``) are listed below, on sign-off's parasitics.
 
 ================================== ==================== ====================
 Figure                             Run 028              Run 029
