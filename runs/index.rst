@@ -43,8 +43,13 @@ Run     Commit   Level  Stage reached     WNS 714.3    WNS 740.7    TNS   Hold  
 025b    3ab0d15  both   sign-off slack    --           -1.8 ps      --    +6.4 ps   0         --     as 025a, slice pair outputs 10 ps in
 025c    3ab0d15  both   sign-off slack    --           -8.9 ps      --    +8.9 ps   0         --     as 025b, and slice credit 10 ps in
 **026** 7420735  both   sign-off, clean   +7.3 ps      +7.5 ps      0     +6.5 ps   0         0      A0 and B0 PASS, release runs
+**027** f8c0e57  d8 sl. place, two plans  --           +35.5 ps     0     --        0.0985    --     52,997 cells, 57.6%
+**028** 8e40451  d8 sl. route             --           +0.2 ps      0     -6.7 ps   0         0      insertion 307.4 ps
+**029** aa98ec4  d8 sl. route             --           +3.3 ps      0     +7.7 ps   0         0      insertion 263.0 ps
 ======= ======== ====== ================= ============ ============ ===== ========= ========= ====== ===============
 
+Runs 027 to 029 are of the depth-8 slice (d8 sl.) at its flow's 740.7 ps,
+with hold at FF from the layout tool's timer on sign-off's parasitics.
 Run 001 gives the slice at depth 4 and synthesis' own slack estimate. From
 run 007 on, the A0 slack and hold are the sign-off command's, at the slow
 corner and at the worst corner, and the 714.3-ps slack is the flow's own
