@@ -107,15 +107,13 @@ The two sides of the ingress FIFO go through a four-phase reset handshake
 after either reset. Seen from the voxelizer it runs as follows:
 
 1. ``s_axis_tready`` falls. ``rst_fe_n`` clears it at once. ``rst_core_n``
-   clears it on a ``clk_fe`` edge a few cycles later, through a synchronizer,
-   so every transfer is seen alike on both sides.
+   clears it through a synchronizer, on the ``clk_fe`` edge that the
+   interface specification gives in section 3.5, so every transfer is seen
+   alike on both sides.
 2. The beats in the FIFO are discarded and the configuration valid flag is
    cleared.
 3. ``s_axis_tready`` rises again once both sides have cleared and the reset
-   has ended.
-
-Beats accepted between the assertion of ``rst_core_n`` and the fall of
-``s_axis_tready`` are discarded with the rest of their packet.
+   has ended, within the bound of interface specification section 3.5.
 
 3.3 After each reset
 --------------------
@@ -127,14 +125,25 @@ dropped with ``evt_error`` bit 2. The further rules are listed below.
 =============== ===================================================================
 Reset           What the chip must do
 =============== ===================================================================
-rst_core_n      Reset the engines with it. The voxelizer can carry on sending,
-                since the rest of a packet that the reset cut is dropped with no
-                event. Every tile without its evt_tile_done is lost.
-rst_fe_n        Restart the voxelizer at a packet boundary. The tile being fed
-                to a slice is aborted and answers with evt_tile_done and
-                evt_error bits 3 and 6. A packet still wholly in the FIFO is
-                discarded with no event. Tiles fed completely before the reset
-                finish normally.
+rst_core_n      Reset the engines with it. The voxelizer can carry on sending
+                the packet that the reset cut, since its rest is dropped with
+                no event. It sends its configuration packet no earlier than
+                the rise of ``s_axis_tready`` that ends the handshake: the
+                beats taken before ``s_axis_tready`` falls (interface
+                specification, section 3.5) are discarded, so a configuration
+                packet sent at once is lost with no event and the data packets
+                after it are dropped with evt_error bit 2. The rule counts from
+                that rise, or from the edge count given there, not from a
+                fall, since ``s_axis_tready`` can already be low for a full
+                FIFO when the reset comes. Every tile without its
+                evt_tile_done is lost.
+rst_fe_n        Restart the voxelizer at a packet boundary. Only the tile being
+                fed to a slice is aborted, and answers with evt_tile_done and
+                evt_error bits 3 and 6. A packet still wholly in the FIFO, or
+                one whose first beat waits in its read register for a free
+                slice, is discarded with no event. A configuration packet that the reset
+                cuts raises no event beyond those of its earlier beats. Tiles
+                fed completely before the reset finish normally.
 =============== ===================================================================
 
 4. Pair links
@@ -146,12 +155,18 @@ to the credit register beside it. The chip must add no register on either
 route, because the engines' gather queues assume a fixed link depth of
 ``LINK_DEPTH`` beats.
 
-Inside the builder each of the 2,440 south pins has exactly one repeater, a
-BUFx4 placed directly under its slice pin in the south strip, fixed and kept
-from repair. Only its threshold voltage is chosen, pin by pin, for the best
-slack. No hold buffer may be added on these routes at the top, so the slices
-hold their own pair outputs 20 ps past the clock edge and accept a credit
-that changes up to 20 ps before it.
+Inside the builder each of the 2,440 south pins has exactly one repeater,
+placed directly under its slice pin in the south strip, fixed and kept from
+repair: a BUFx4 on each of the 2,432 pair outputs and a BUFx8 on each of the
+eight credit inputs (specification, section 6.3). Only its threshold voltage
+is chosen, pin by pin, for the best slack. No hold buffer may be added on
+these routes at the top, so the slices hold their own pair outputs 20 ps past
+the clock edge. The credit input has no hold budget of its own: both levels
+check its hold with an outside delay of 0 (section 5), and sign-off's timer
+leaves the credit inputs +5.6 ps of hold at FF on run 025's layouts, the
+ones released in run 026 (specification, section 6.3). The chip must
+therefore keep each credit steady until the clock edge, counted as in
+section 5: only that margin covers an earlier change.
 
 One credit stands for one beat. ``pair<s>_credit`` returns one credit per
 cycle at most, and a credit sampled at the pin can release a beat two cycles

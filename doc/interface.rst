@@ -127,13 +127,13 @@ beat 1 has it high, the key is 8'hC1 and no extent is 0. It then loads all
 fields at once and sets the configuration valid flag. Each of the cases below
 clears the flag, keeps the old fields and raises an error event.
 
-========================================== ============ =========================
-Case                                       evt_error    Beats dropped
-========================================== ============ =========================
-beat 0 has s_axis_tlast high               bit 1        none (the packet ended)
-wrong key or an extent of 0                bit 0        rest of the packet
-more than two beats                        bit 0        rest of the packet
-========================================== ============ =========================
+================================================== ============ =========================
+Case                                               evt_error    Beats dropped
+================================================== ============ =========================
+beat 0 has s_axis_tlast high, whatever its fields  bit 1 only   none (the packet ended)
+wrong key or an extent of 0                        bit 0        rest of the packet
+more than two beats                                bit 0        rest of the packet
+================================================== ============ =========================
 
 A configuration applies to every data packet that follows it, until the next
 configuration packet. The configuration valid flag is also cleared by a
@@ -144,21 +144,23 @@ whichever domain was reset.
 ------------------------------------
 
 A data packet that starts while the configuration valid flag is clear is
-dropped up to its last beat and raises ``evt_error`` bit 2 once. Otherwise it
-is assigned to a slice: the next slice after the one assigned last, in the
-order 0 to 7 and round again, that has a free tile buffer. A slice has a free
-tile buffer while fewer than two of its tiles are outstanding, where a tile is
-outstanding from its header until its ``tile_done``. While no slice has a free
-buffer the distributor waits. The ingress FIFO then fills and
-``s_axis_tready`` falls. The first slice assigned after a ``clk_core`` reset
-is slice 0.
+dropped up to its last beat and raises ``evt_error`` bit 2 once, when its
+first beat leaves the FIFO. Otherwise it is assigned to a slice: the next
+slice after the one assigned last, in the order 0 to 7 and round again, that
+has a free tile buffer. A slice has a free tile buffer while fewer than two of
+its tiles are outstanding, where a tile is outstanding from its header until
+its ``tile_done``. While no slice has a free buffer the distributor waits. The
+ingress FIFO then fills (section 3.5) and ``s_axis_tready`` falls. The first
+slice assigned after a ``clk_core`` reset is slice 0.
 
 3.5 Resets
 ----------
 
-The ingress FIFO holds eight beats. Its write side is in ``clk_fe`` and its
-read side in ``clk_core``. Each side is reset by its own domain's reset, and
-the two sides take part in a four-phase handshake after any reset:
+The ingress FIFO holds eight beats and its read register a ninth, so nine
+beats of a packet that waits for a slice are taken before ``s_axis_tready``
+falls. Its write side is in ``clk_fe`` and its read side in ``clk_core``. Each
+side is reset by its own domain's reset, and the two sides take part in a
+four-phase handshake after any reset:
 
 1. The side in reset stops and freezes its pointer.
 2. It requests a clear from the other side, which stops and acknowledges.
@@ -167,13 +169,23 @@ the two sides take part in a four-phase handshake after any reset:
 4. Neither ``s_axis_tready`` nor the read side resumes until both clears are
    acknowledged and the requesting reset has ended.
 
-This holds for a reset pulse of any width, 1 cycle included.
-``s_axis_tready`` is a ``clk_fe`` register. ``rst_fe_n`` clears it
-asynchronously. ``rst_core_n`` clears it through a two-stage synchronizer in
-``clk_fe``, so it falls on a ``clk_fe`` edge and the voxelizer and the ingress
-always agree on each transfer. Beats that are accepted between the assertion
-of ``rst_core_n`` and the fall of ``s_axis_tready`` are counted by the write
-side for packet tracking and then discarded.
+This holds for a reset pulse of any width, 1 cycle included. ``s_axis_tready``
+is a ``clk_fe`` register. ``rst_fe_n`` clears it asynchronously.
+``rst_core_n`` clears it through a two-stage synchronizer in ``clk_fe`` and
+the ready register, so it falls at the third ``clk_fe`` edge after the
+assertion (the fourth where the first edge comes too close to the assertion),
+and the voxelizer and the ingress always agree on each transfer. The up to
+three beats (four) accepted between the assertion of ``rst_core_n`` and the
+fall of ``s_axis_tready`` are counted by the write side for packet tracking
+and then discarded.
+
+``s_axis_tready`` rises within 15 ``clk_core`` periods plus 16 ``clk_fe``
+periods of the release of the last reset: 27.1 ns with ``clk_core`` at 1.35
+GHz and 26.7 ns at 1.40 GHz, with ``clk_fe`` at 1.0 GHz. The bound allows one
+more period at each synchronizer for a change too close to its edge, and a
+core reset that comes while an earlier handshake is being acknowledged, which
+waits for that acknowledgement to drop. A reset that comes after the previous
+handshake has ended gives 13 and 12 periods: 21.6 ns and 21.3 ns.
 
 The write side keeps an in-packet flag, which only ``rst_fe_n`` clears. The
 effect of each reset alone is given below.
@@ -187,12 +199,17 @@ rst_core_n      All slices, the distributor, the configuration, the events and t
                 up to its last beat, with no event. The next packet starts clean
                 and, being data, is dropped with ``evt_error`` bit 2 until a
                 configuration packet arrives.
-rst_fe_n        The FIFO contents are discarded. A data packet that was being
-                passed to a slice is cut: the distributor raises ``feed_abort``
-                and ``evt_error`` bit 3, and the slice answers with
-                ``tile_done`` and ``tile_error`` bit 2 (``evt_error`` bit 6),
-                with no pairs for that tile. The configuration valid flag is
-                cleared. The voxelizer must restart at a packet boundary.
+rst_fe_n        The FIFO contents are discarded. Only a data packet that was
+                being passed to a slice is cut: the distributor raises
+                ``feed_abort`` and ``evt_error`` bit 3, and the slice answers
+                with ``tile_done`` and ``tile_error`` bit 2 (``evt_error``
+                bit 6), with no pairs for that tile. A data packet whose first
+                beat waits in the read register for a free slice is discarded
+                with no event, like a packet wholly in the FIFO. A
+                configuration packet that the reset cuts raises no event
+                beyond those its earlier beats raised. The configuration valid
+                flag is cleared, as by every handshake. The voxelizer must
+                restart at a packet boundary.
 =============== ====================================================================
 
 The engines must be reset together with ``rst_core_n``, since the credit
@@ -316,11 +333,12 @@ A tile becomes ready for its query once its last feed beat has been taken and
 its writes have completed. Tiles are queried in the order in which they were
 fed. ``tile_done`` pulses for exactly one cycle per tile, in tile order, in a
 cycle after the tile's last pair beat has been on the pins, and never in the
-cycle of another tile's ``tile_done``. ``tile_error`` bits 0 to 2 are valid
-with ``tile_done``. An aborted tile's buffer is emptied at once, it sends no
-pairs, and its ``tile_done`` follows that of the older tile in the other
-buffer, if any. Its ``tile_error`` has bit 2 set, and bits 0 and 1 as they
-stood when it was aborted.
+cycle of another tile's ``tile_done``. The next tile's beats can precede this
+``tile_done``, so it does not mean that the pair port is idle. ``tile_error``
+bits 0 to 2 are valid with ``tile_done``. An aborted tile's buffer is emptied
+at once, it sends no pairs, and its ``tile_done`` follows that of the older
+tile in the other buffer, if any. Its ``tile_error`` has bit 2 set, and bits 0
+and 1 as they stood when it was aborted.
 
 5. Timing of a site
 ===================

@@ -122,15 +122,19 @@ uses the reset synchronously, because the ASAP7 scan flops have no
 asynchronous clear. The top registers the core reset once more for each
 slice, so the slice port ``rst_core_n`` is synchronous to ``clk_core``.
 
-No port accepts a transfer while the logic behind it is in reset. The two
-sides of the ingress FIFO reset each other through a closed four-phase
-handshake. A side in reset stops and freezes its pointer, clears it only after
-the other side has acknowledged that it stopped, and neither the read enable
-nor ``s_axis_tready`` rises until both clears are acknowledged. This holds for
-a reset pulse of any width. Each handshake discards the FIFO contents and
-clears the configuration valid flag, whichever domain was reset. What each
-reset shows at the ports is given in the interface specification, section
-3.5. The two subsections below give what it does inside.
+No port accepts a transfer while the logic behind it is in reset. Behind
+``s_axis_*`` that logic is the ingress write side in ``clk_fe``. After
+``rst_core_n`` that side takes and discards beats until ``s_axis_tready``
+falls, so that the voxelizer and the ingress agree on every transfer
+(interface specification, section 3.5). The two sides of the ingress FIFO
+reset each other through a closed four-phase handshake. A side in reset stops
+and freezes its pointer, clears it only after the other side has acknowledged
+that it stopped, and neither the read enable nor ``s_axis_tready`` rises until
+both clears are acknowledged. This holds for a reset pulse of any width. Each
+handshake discards the FIFO contents and clears the configuration valid flag,
+whichever domain was reset. What each reset shows at the ports is given in the
+interface specification, section 3.5. The two subsections below give what it
+does inside.
 
 3.3 Reset of clk_core alone
 ---------------------------
@@ -143,8 +147,8 @@ valid bits and the output queue, and it sets the credit counter to
 occupancy bits.
 
 ``s_axis_tready`` is a ``clk_fe`` register. The core reset reaches it through
-a two-stage synchronizer in ``clk_fe``, so it falls on a ``clk_fe`` edge and
-the voxelizer and the ingress agree on every transfer. The write side keeps
+a two-stage synchronizer in ``clk_fe``, so it falls on the ``clk_fe`` edge
+given in the interface specification, section 3.5. The write side keeps
 counting the beats it accepts until then, for packet tracking only, and
 discards them. Its in-packet flag is not cleared by a core reset, so the rest
 of a packet that the reset cut is dropped up to ``s_axis_tlast`` and the next
@@ -884,8 +888,14 @@ sign-off finds every port register within 24.8 ps of the mean.
 =========================
 
 Every register is a scan flop, except the first stages of the synchronizers
-and the flops with an asynchronous clear.
-The chains follow the rules below.
+and the flops with an asynchronous clear. One first stage is a scan flop:
+that of the ``clk_fe`` synchronizer of the core reset
+(``u_sync_core_reset``), which is stitched into a ``clk_fe`` chain. The
+top's scan swap finds first stages by tracing the D input back to the other
+clock through buffers and inverters only, and this stage's D input passes
+the test-mode OR at the output of the core reset synchronizer. In mode
+``func`` it is a plain synchronizer stage, and in test mode its input is a
+constant 1. The chains follow the rules below.
 
 ========================== ==================================================
 Rule                       Value
